@@ -197,10 +197,10 @@ The FFT returns 12 * N bins per symbol and stream, where N is ``PRB_COUNT``.
 Bin index k (0 to 12N - 1) belongs to PRB floor(k / 12), at position k mod 12.
 The bins of one PRB come in ascending index order without bins of other PRBs
 between them, and streams interleave only between PRBs. A stream's symbols come
-in order. Within a symbol the PRBs come in any order in which each PRB comes once,
-except that the PRB holding DC may be split, as the natural FFT order splits it:
-its upper six bins (positions 6 to 11) open the symbol and its lower six
-(positions 0 to 5) close it. With N = 273, natural order returns bins 1638 to 3275
+in order. Within a symbol the PRBs come either in ascending order or in natural
+FFT order, each PRB once. In natural order the PRB holding DC is split: its upper
+six bins (positions 6 to 11) open the symbol and its lower six (positions 0 to 5)
+close it. With N = 273, natural order returns bins 1638 to 3275
 and then 0 to 1637, so PRBs come as 136 (upper half), 137 to 272, 0 to 135 and
 136 (lower half).
 
@@ -245,11 +245,20 @@ can leave.
 - A PRB whose index is N or more is dropped and sets ``ERROR.prb_range``.
 - A PRB of the current symbol that has already left or is already held is
   dropped and sets ``ERROR.prb_duplicate``.
+- A PRB of the current symbol whose slot (PRB number mod 256) still holds an
+  unread PRB of the same symbol shows that the PRBs still missing below the lower
+  of the two numbers will not come. They are skipped and ``ERROR.prb_skipped``
+  is set, and both PRBs then leave in order. This keeps the port moving when a
+  PRB is missing and N is more than 256.
 - A PRB of a different symbol closes the current one: the held PRBs of the
   current symbol leave in ascending order, the missing ones are skipped and, if
   any is missing, ``ERROR.prb_skipped`` is set. The new symbol then starts.
 - A symbol whose N PRBs have all left is complete. A later PRB with the same
   symbol number is a duplicate; one with another number starts a new symbol.
+
+With any other return order and N above 256, a PRB can wait for a slot that only
+a PRB behind it on the port would free, and ``fft_bin_ready`` then stays low for
+good. The FFT must not return such orders.
 
 A PRB leaves as two beats on ``frm_data``: the first has payload bits [223:96],
 the second payload bits [95:0] in its bits [127:32] and zeros below. Both beats

@@ -1,0 +1,132 @@
+Guanabana-DFE design review
+===========================
+
+The plan was reviewed before design work started, against the customer's
+requirements, by working concrete cases through it step by step: area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans and the design's own hazards. Only faults that could be
+shown with a failing case were kept. Each one was fixed in the plan, and no
+requirement was eased. The table gives the failing case, its severity, the fix
+and the bench run (``+test=...``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - In an 8-cycle slot the first sample of a new symbol enters the gain
+       multiply in cycle 21, two cycles before a 7-cycle gain law is done, so
+       that sample is scaled with the old gain.
+     - serious
+     - The window is 5 cycles (16 to 20). Target and calibration are folded
+       into one programmed complex value, and each carrier has its own gain
+       unit.
+     - ``+test=agc``
+   * - R2
+     - Beat parity taken from the first beat after reset makes every symbol
+       start on an odd beat after half of all resets. The delay into the FFT
+       window changes from one reset to the next.
+     - serious
+     - The first ``sym_strobe`` after a core reset sets the parity. A later
+       strobe on an odd beat re-phases and sets a sticky error.
+     - ``+test=resets`` (release on an even and an odd beat),
+       ``+test=corners``
+   * - R3
+     - In natural FFT order the DC PRB (136 of 273) is split, its upper six
+       bins first and its lower six last. Grouping 12 contiguous bins
+       misframes every later PRB.
+     - serious
+     - The compressor holds the leading six bins of each stream's DC PRB and
+       completes it at the end of the symbol.
+     - ``+test=orders`` (natural and ascending order)
+   * - R4
+     - After a core reset in mid-symbol, or a skipped or duplicated PRB, the
+       read side waits for a PRB that never comes, ``fft_bin_ready`` stays low
+       and the shared return port stops every stream.
+     - serious
+     - A PRB of a later symbol closes the current one (held PRBs sent in order,
+       missing ones skipped, sticky error). Duplicates are dropped, and bins are
+       dropped after a reset until a new symbol begins.
+     - ``+test=prb_errors``, ``+test=resets``
+   * - R5
+     - With a stream disabled its clock gate is closed, and a core reset never
+       reaches its synchronous reset. It keeps stale state, and a four-state
+       simulation keeps unknowns.
+     - serious
+     - The stream gate is enabled while the stream is on or the core reset is
+       active.
+     - ``+test=enable``, four-state simulation with a stream disabled
+       from reset
+   * - R6
+     - A ring write made while ``rst_n`` is held is reported complete and lost,
+       and a handshake cut by either reset can deliver a stale write or read
+       response afterwards.
+     - serious
+     - A synchronized core reset makes the ring node answer core registers with
+       an error status. Either reset withdraws open requests, and a response
+       with no read open is dropped.
+     - ``+test=resets``, ``+test=ring``
+   * - R7
+     - A central phase counter and its per-stream clone each cost a cycle and
+       push the latency from 17 to 19.
+     - moderate
+     - Each stream loads its own valid, parity and phase registers from the DDC
+       port in cycle 0, and the coefficient copies load in cycle 1.
+     - ``+test=workload`` (latency and spread), placement run (cycle-0 paths
+       from ``ddc_valid`` and ``sym_strobe``)
+   * - R8
+     - Writes made after a swap is armed still land in the armed bank until the
+       boundary, up to 35.7 us later. The bank goes live half old and half
+       new.
+     - moderate
+     - Each bank has its own addresses, status shows the active bank and a
+       pending swap, and writes to the active or armed bank are refused with a
+       sticky error.
+     - ``+test=swap``
+   * - R9
+     - 273 PRBs in a 35,677-cycle symbol need one PRB every 130.7 cycles per
+       stream, and 33 cycles across four streams is slower than that.
+     - moderate
+     - The design and the throughput goal use 130.7 cycles per stream.
+       The workload offers bins back to back to measure the block and not
+       the pacing of the testbench.
+     - ``+test=workload``
+   * - R10
+     - Each stream's phase copy drives about 128 mux selects, and OpenROAD's
+       repair clones only combinational cells. The flow would build buffer
+       trees instead of clones.
+     - moderate
+     - A script of our own after global placement clusters each shared
+       register's loads (at most 24) and duplicates the register there. The RTL
+       copies carry keep attributes.
+     - routed run (largest fanout and clone count)
+   * - R11
+     - Ungated, each SRAM draws 2.7 mW from its clock edges on top of the 2 mW
+       that the IR check adds, almost 5 mW per SRAM.
+     - moderate
+     - Each SRAM column's clock is gated by its registered access request.
+     - routed run (power report per SRAM, from the ``+test=workload``
+       activity)
+   * - R12
+     - About 13,000 flops and 48 multipliers give about 10,000 um2 of cells, so
+       the outline is nearer 210 by 180 um. The coefficient broadcast is up to
+       140 um, not 70, and only M6 runs east to west over the SRAMs.
+     - minor
+     - The sizes are corrected and derived in the specification, and the M6
+       strap pitch over the columns leaves room for the read-side crossing.
+     - placement run (utilization, outline), routed run (M6 use over the
+       columns)
+
+Three points came up that are not faults but need care in the design:
+
+- The odd delay line must not shift before phase 7 reads the centre sample. It
+  shifts only at the even beat, and the odd beat just replaces the held sample.
+- The SRAM model drives unknown data while ``ce_in`` is low, so read data is
+  captured in the cycle after the read.
+- The stage-balance spread cannot be judged without synthesis. It is watched from
+  the first synthesis on.

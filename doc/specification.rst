@@ -1,0 +1,512 @@
+Guanabana-DFE specification
+===========================
+
+``uplink_dfe`` is the uplink path of a 4T4R, 100 MHz O-RAN radio unit, hardened as
+one flat block in ASAP7 at 1.0 GHz. Samples from the DDC are filtered, decimated
+from 245.76 to 122.88 Msps, scaled by a per-carrier AGC and sent to the FFT. The
+FFT returns frequency bins, which we compress to block floating point one PRB at a
+time, hold in per-stream reorder queues and send to the eCPRI framer in ascending
+PRB order. The block sits on the radio unit side of the 7-2x split (Mobile
+Fronthaul for Next Generation Radio Access Networks, section 2.6, Functional
+Splits, and O-RAN Fronthaul Specifications, section 2, Split Option 7-2x), and the
+PRB sections it produces carry the compression header of O-RAN Fronthaul
+Specifications, section 3.2, C/U-Plane.
+
+The stream count ``STREAMS`` sizes the block. It is 4 in this build and may be set
+from 3 to 5 once, from the first synthesis, to come nearest 50,000 cells. Bus
+widths, the macro count and the throughput figures scale with it. A carrier in
+this block is one stream's channel, and carrier *s* and stream *s* are the same
+number.
+
+Every port, register and arithmetic rule is given in the interface specification,
+which the model and the testbench follow.
+
+Data flow and rates
+-------------------
+
+The core clock runs at 1.0 GHz. Each DDC beat carries one 245.76 Msps sample of
+every stream, and beats arrive every 1000 / 245.76 = 4.069 cycles on average. In
+practice they come 4 cycles apart, with a 5-cycle gap about once in 14 beats
+(6.9%). Beats closer than 4 cycles are outside the contract. The block drops them
+and sets a sticky error bit, and it never stalls the DDC.
+
+Two beats, an odd one followed by an even one, make one 122.88 Msps output sample.
+An output slot therefore lasts 2 x 4.069 = 8.14 cycles, which is 8 cycles in 86%
+of slots and 9 cycles in the rest. Everything that is time-shared inside a slot
+must fit in 8 cycles.
+
+Both symbol lengths, 8768 and 8896 input samples, are even, and every symbol
+starts on the same beat parity. The first ``sym_strobe`` after a core reset sets
+that parity, and a later strobe that lands on an odd beat re-phases the block and
+sets a sticky error bit. This keeps the delay from the strobe to the FFT port the
+same after every reset.
+
+On the return side, a 100 MHz carrier at 30 kHz spacing has 273 PRBs per symbol,
+and a normal-CP symbol is 4384 samples at 122.88 Msps, or 35,677 cycles. One
+stream must therefore send a PRB every 35,677 / 273 = 130.7 cycles, or one every
+32.7 cycles across four streams. Rounding to 33 cycles would fall 1% behind the
+air interface, and we hold the design to 130.7 cycles per stream at any stream
+count. The ports have ample room for this:
+
+=====================  ================================  ==========================
+resource               load per symbol, four streams     share of 35,677 cycles
+=====================  ================================  ==========================
+bin return port        4 x 273 x 12 = 13,104 bins        37%
+framer port            4 x 273 x 2 = 2,184 beats         6%
+=====================  ================================  ==========================
+
+Units
+-----
+
+==================  ======  ==============================================================
+unit                per     function
+==================  ======  ==============================================================
+``ddc_in``          block   input register for the 32 x STREAMS bit DDC bus, beat spacing
+``slot_ctrl``       block   beat parity from the strobe, stream enables, symbol boundary
+``coef_bank``       block   two banks of 13 coefficients, bank swap at a symbol boundary
+``hb_filter``       stream  delay lines, tap select and pre-add, 4 multipliers, rounding
+``agc``             stream  symbol power, complex gain multiply, shift and saturation
+``agc_gain``        stream  gain law at each symbol boundary
+``fft_out``         block   output register of the FFT sample bus, at the north edge
+``bfp_compress``    block   PRB framing, split DC PRB, exponent and mantissas, packing
+``reorder_queue``   stream  two SRAMs, slot valid bits, bypass buffer, in-order read
+``framer_out``      block   round-robin over the streams, two beats per PRB
+``reg_ring``        block   ring node in the ring domain, register file, crossings
+==================  ======  ==============================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_256x128``
+(around the kit's ``fakeram_256x128``), ``clock_gate`` and ``sync_2ff``.
+
+Pipeline and latency
+--------------------
+
+The latency from the DDC port to the FFT port is exactly 17 cycles, counted from
+the cycle in which the even beat is on ``ddc_data``. The radio's receive windows
+assume a fixed delay, and 17 leaves 3 cycles inside the specification's bound
+of 20. The table below is fixed, since no stage can be added later, and its register
+prefixes matter because the stage balance is measured on them.
+
+=====  =================================================  ===================
+cycle  stage                                              registers
+=====  =================================================  ===================
+0      input register, per-stream valid, parity, phase    ``ddc_q``
+1-7    tap select and pre-add, one phase a cycle          ``pre_*``
+1-7    coefficient select into the stream's own copy      ``coef_*``
+2-9    multiply, two stages                               ``mul_*``
+4-10   accumulate, one-cycle loop                         ``acc_*``
+11     partial sums added                                 ``sum_*``
+12     round half to even, saturate                       ``rnd_*``
+13-14  complex gain multiply                              ``gain_*``
+15     shift, round, saturate                             ``gain_out_*``
+16     FFT output register                                ``fft_q``
+17     sample on ``fft_out_data``                         \-
+=====  =================================================  ===================
+
+The multiply, accumulate, rounding and gain stages must close at SS with worst
+setup slacks within 150 ps of one another. With the latency fixed, a stage that
+falls behind cannot be split later, and the spread shows from the first synthesis
+whether the cuts between stages sit in the right places.
+
+Each stream keeps its own valid, parity and phase registers and loads them
+straight from the DDC port in cycle 0, which lets tap select start in cycle 1. A
+central phase counter with a per-stream clone would cost two more cycles and push
+the latency to 19. The paths from ``ddc_valid`` and ``sym_strobe`` into these
+registers are therefore the cycle-0 paths to watch after placement.
+
+Channel filter
+~~~~~~~~~~~~~~
+
+The filter is a symmetric half-band decimator of 47 taps. Only the even taps and
+the centre are non-zero, and a bank holds 12 pair coefficients (h0 = h46 up to h22
+= h24) and the centre h23, 16 bits each. For every component (I and Q) a stream
+keeps an even line of 24 samples, an odd line of 12 and one held odd sample. A
+pair of even samples is pre-added to 17 bits and multiplied by its 16-bit
+coefficient, and the centre tap takes the oldest odd sample.
+
+That gives 13 products per component and output. Each component has two
+multipliers, which take 7 phases (14 product slots, one of them idle). A stream
+therefore has 4 multipliers and the block 16 at four streams. The 7 phases use
+cycles 1 to 7 of a slot, and the shortest slot has 8 cycles, which leaves one
+spare. Each multiplier has its own 40-bit accumulator. The two partial sums are
+added, rounded half to even and saturated to 16 bits.
+
+Note that the odd beat of the next pair arrives in cycle 4 or 5 of the slot,
+while the last phases still read the lines. An odd beat therefore only replaces the held
+sample, and both lines shift at the even beat. If the odd line shifted at the odd
+beat, the centre sample would be gone before phase 7.
+
+All streams run in lockstep, with the same slot phase and the same selected
+coefficients. The coefficient for a phase is needed at the multiplier one cycle
+after tap select, and each stream registers its own copy of the selected
+coefficients during cycle 1 from the central bank. These copies are the first
+clones, and the broadcast wires from the bank (up to about 140 um of route, see
+the floorplan) get a whole cycle.
+
+Each stream's phase copy still drives about 128 mux selects. The specification
+allows at most 24 loads on a net, and OpenROAD's repair clones only combinational
+cells. Our own script therefore runs after global placement. It splits each shared
+register's loads into clusters of at most 24 by location, duplicates the register
+at each cluster's centre and legalizes. The clone copies in the RTL carry keep
+attributes so that synthesis does not merge them.
+
+The active bank swaps at a symbol boundary for all streams at once, between two
+output slots. Each bank has its own register addresses, and a write to the active
+bank, or to either bank while a swap is armed, is refused. Software therefore
+loads the idle bank, arms the swap, and writes again only after the status shows
+that the swap has landed.
+
+AGC
+~~~
+
+The AGC measures the power of each symbol at the rounding stage output, as the sum
+of I squared plus Q squared over the symbol's output samples. Each carrier has one
+programmed complex value (12-bit I and Q), which folds the target level and the
+calibration phase together, and a target exponent. At the symbol boundary
+``agc_gain`` turns the power into a shift (0 to 15) and a 12-bit magnitude, from
+the position of its leading one and a 64-entry inverse square root table, and
+multiplies the magnitude by the programmed value. The new gain applies from the
+first output sample of the next symbol.
+
+The gain law has exactly 5 cycles. The last sample of a symbol leaves ``rnd_*`` in
+cycle 12 of its slot, its squares take cycles 13 and 14, and the power accumulates
+in cycle 15. In an 8-cycle slot the first sample of the next symbol enters the
+gain multiply in cycle 13 + 8 = 21, and the new gain must be registered by the end
+of cycle 20. That leaves cycles 16 to 20 for a leading-one search over 44 bits,
+the table read and two 12 by 12 multiplies. Folding target and calibration into
+one programmed value is what removes a second complex multiply from this window,
+and each carrier has its own ``agc_gain`` for the same reason. A 9-cycle slot
+gives one cycle more, which the design does not rely on. This window is finding R1
+of the design review.
+
+Compressor
+~~~~~~~~~~
+
+The compressor takes 12 contiguous bins of one stream, symbol and PRB and accepts
+one bin a cycle. The exponent is the smallest shift that makes the largest of the
+24 components fit in 9 bits, and each mantissa is the component shifted right by
+the exponent, rounded half up and saturated. For example, a PRB whose largest
+component is 3000 (12 bits) gets exponent 4, and 3000 becomes the mantissa
+(3000 + 8) / 16 = 188. A PRB packs into 224 bits, the 8-bit udCompParam and 24 mantissas,
+and leaves as two 128-bit words with its tags.
+
+In natural FFT order the PRB that holds DC is split. With 273 PRBs, DC is
+subcarrier 1638, the seventh bin of PRB 136. Its upper six bins open the symbol
+and its lower six close it. The compressor keeps the leading six bins of each
+stream's DC PRB in flip-flops and completes the PRB when the rest arrives at the
+end of the symbol.
+
+Reorder queue and framer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream has two 256 x 128 SRAMs side by side at one address, word 0 in the
+first and word 1 in the second, which gives a stream 256 PRB slots. The FFT
+returns one stream's symbols in order, and each symbol's bins either in ascending
+order or in natural FFT order (from DC up to the top subcarrier, then from
+subcarrier 0 up to DC). With the DC PRB completed last, natural order gives PRBs
+137 to 272, then 0 to 136.
+
+The next PRB in ascending order, counted from the last one that entered the output
+path, goes straight to a two-entry bypass buffer in flip-flops and waits there
+only for the framer. Any other PRB is written to slot PRB mod 256, with its symbol
+and PRB as the tag, and the return port is held off while that slot still holds an
+unread PRB. The slots are read in order into the bypass buffer as it empties. The
+kit's SRAM model drives unknown data when ``ce_in`` is low, so the read data is
+captured in the cycle after the read.
+
+In natural order, for example, PRBs 137 to 255 fill slots 137 to 255 and PRBs 256
+to 272 fill slots 0 to 16. PRB 0 then arrives as the next in order and goes to the
+bypass buffer, and so do PRBs 1 to 135 and the completed PRB 136. The read side
+then drains slots 137 to 255 and 0 to 16 in order. The next symbol's PRB 137 may
+find slot 137 still full and wait, but its occupant is earlier in order and can
+leave without new input. With either return order the occupant of a slot is always
+earlier in order than the PRB that wants it, and the next PRB never needs a slot,
+so the queue cannot deadlock.
+
+Note that this holds for the two FFT orders above, not for every order. Only PRBs
+256 to 272 share a slot with PRBs 0 to 16, and an order that returns PRB *k* + 256
+before PRB *k* while PRB *k* is not the next to leave would hold the port off for
+good. With ``PRB_COUNT`` at 256 or less no slot is shared and any order is safe.
+
+A missing PRB breaks the argument too. In ascending order with PRB 5 missing,
+PRBs 6 to 255 wait in their slots for PRB 5, and PRB 262 then finds slot 6 full. In
+natural order with PRB 3 missing, PRB 4 finds slot 4 still holding PRB 260. In
+both cases the port would stay low for good. Within either FFT order, though, a
+PRB that finds its slot held by the other PRB of the same symbol and slot proves
+that every PRB still missing below the lower of the two will not come. The read
+side then skips those PRBs and sets the sticky error, and both PRBs leave in order.
+
+The queue also survives a broken return order. Because one stream's symbols arrive
+in order, the first PRB of a later symbol proves that the current one is finished.
+The read side then sends what it holds of the old symbol in order, skips the
+missing PRBs, frees their slots and sets a sticky error. A duplicate PRB is
+dropped with a sticky error. The FFT is not reset with the block, and after a core
+reset each stream drops bins until a new symbol begins.
+
+The framer serves the streams round-robin, two beats per PRB, with carrier, symbol
+and PRB on both beats. A skid register behind each output register takes the beat
+in flight when the framer stalls. ``frm_ready`` then only drives the output
+enables, and the queues see registered handshakes. At 6% of its port it is never the bottleneck, and a framer
+stall reaches the bin port only once the queues are full.
+
+Register ring
+~~~~~~~~~~~~~
+
+The register ring is an 8-bit ring on its own 100 MHz clock, and the block is
+node 1. The node sits in the ring domain, while the programmed registers live in the
+core domain next to the logic they control. Ring writes cross to the core through
+a request and acknowledge handshake with two-flop synchronizers, and the address
+and data are held stable while the request is open. Status reads cross back the
+same way. A synchronized copy of the core reset reaches the node, which answers
+accesses to core registers with an error status while it is set. No write is then
+acknowledged and lost.
+
+Clocks, modes and resets
+------------------------
+
+============  ==========  ===========  ===================  ==================
+clock         func        shift        setup uncertainty    hold uncertainty
+============  ==========  ===========  ===================  ==================
+``clk``       1.0 GHz     200 MHz      30 ps                8 ps
+``ring_clk``  100 MHz     200 MHz      300 ps               8 ps
+============  ==========  ===========  ===================  ==================
+
+``ring_clk`` is asynchronous to ``clk``. The modes are ``func``, with ``scan_en``
+held at 0, and ``shift``, with ``scan_en`` held at 1 and both clocks at 200 MHz so
+that the chains are timed. Setup is signed off at SS (0.63 V, 100 C) and hold at
+SS and at FF (0.77 V, 0 C).
+
+Both resets are synchronous and active low, ``rst_n`` for the core and
+``ring_rst_n`` for the ring. Each is registered at its port and fanned out through
+one more register stage (the core has separate stages for the front end, the
+return path, the register file and each stream). A reset therefore acts a fixed 2
+cycles after its port changes. Each reset may be applied alone and in any order. A
+ring reset alone restarts the node and its half of each crossing, withdraws any
+open request and leaves the core running with its registers. A core reset alone
+clears the datapath, the queues and the registers, drops DDC beats and holds
+``fft_bin_ready`` and ``frm_valid`` low. The interface specification gives both
+cases in full, with the first access after each reset.
+
+Each stream has its own clock gate. It is enabled while the stream is on or the
+core reset is active, because a closed gate would keep a synchronous reset out and
+leave a disabled stream with stale state. Its test enable is tied to ``scan_en``.
+Each SRAM column has a clock gate enabled by the registered access request (see
+the power section for why).
+
+Scan replaces every flop with SDFH, which has only a QN output, and the chains
+invert at every stage. Sixteen chains are stitched by placement, the last one for
+the ring domain, and none ends on the first stage of a synchronizer. LVT is the
+main threshold, and SLVT is held to at most 32% of cells.
+
+Floorplan
+---------
+
+The block is flat. The DDC enters on the west and leaves north to the FFT, and the
+bins come back from the north and leave east to the framer. The floorplan follows
+these two flows, with the filter bands in the west and the SRAM columns in the
+east.
+
+Macros
+~~~~~~
+
+The kit's ``fakeram_256x128`` is 16.72 um wide and 84.0 um tall in its LEF, or
+1404.5 um2. Eight of them take 11,236 um2. All 267 signal pins are on the west
+edge on M4, and the macro blocks M1 to M4 over its whole area. Its supply pins are
+horizontal M4 rails across its width, every 0.384 um, alternating VDD and VSS.
+
+Cell area and core size
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the first synthesis, the cell area is estimated from the library's cell
+areas:
+
+=============================================  ============
+part                                           area (um2)
+=============================================  ============
+13,000 flops after scan, SDFH at 0.3645 um2    4,740
+48 multipliers and squarers, 60 um2 each       3,000
+tap-select muxes, adders, control, buffers     2,300
+total cells                                    10,000
+eight SRAMs                                    11,236
+=============================================  ============
+
+The multipliers are the 16 of the filter, 16 for the complex gain, 8 squarers for
+the symbol power and 8 in the gain law. A 17 by 16 array needs about 270 full
+adders at 0.204 um2, which with its partial products and final adder comes to
+about 60 um2 on average over the four sizes.
+
+At the specification's 56% utilization (cells and macros over the core) the core
+needs 21,236 / 0.56 = 37,900 um2. Two SRAMs stacked make a column 168 um tall, and
+a 12 um margin above the columns holds the FFT output registers and the
+compressor, which makes the core 180 um tall. The width is then 37,900 / 180 = 210
+um, and 210 by 180 um (37,800 um2, 56.2%) has an aspect of 1.17, inside the
+specification's 1:1 to 1.4:1. The sizes are rounded to the 0.27 um row and the
+0.054 um site.
+
+Regions
+~~~~~~~
+
+Coordinates are in um from the south-west corner of the core.
+
+====================  ===============  ===============  ==========================================
+region                x                y                contents
+====================  ===============  ===============  ==========================================
+stream band *s*       0 to 100         42s to 42s + 42  delay lines west, multipliers in the
+                                                        middle, AGC east
+FFT output row        0 to 100         168 to 180       ``fft_out`` registers under the sample pins
+slot control          about 90 to 100  about 75 to 95   ``slot_ctrl`` and ``coef_bank``
+channel *s*           100 + 26.72s,    0 to 168         queue logic, SRAM input registers and
+                      10 wide                           bypass buffer of stream *s*
+SRAM column *s*       110 + 26.72s,    0 to 168         word 0 SRAM south, word 1 SRAM north,
+                      16.72 wide                        both in R0
+compressor            100 to 207       168 to 180       ``bfp_compress`` under the bin pins
+east strip            207 to 210       0 to 180         ``framer_out`` registers, port buffers
+south centre          about 90 to 110  0 to 10          ring node, crossings, reset and strobe
+                                                        distribution, clock entry
+====================  ===============  ===============  ==========================================
+
+The four bands are 168 / 4 = 42 um tall and line up with the quarters of the SRAM
+columns, and stream 0 is in the south. Each band has its DDC pins on the west edge
+at its own height. The east part is 4 x (10 + 16.72) = 106.9 um wide, which with
+the 3 um strip leaves 100 um for the bands.
+
+The SRAMs are placed in R0 so that all their pins face west, into a channel of
+about 10 um that holds the stream's queue logic. At about 1,000 flops and some
+control, that logic needs roughly 600 um2 of the channel's 1,680 um2, which leaves
+room for the macro keep-out and the pin access to 267 pins per SRAM.
+
+The framer's output registers and port buffers sit in a strip of rows along the
+east edge, because M1 to M4 cannot cross the SRAMs. Its 146 output registers,
+their skid copies and the port buffers need about 120 um2 of the strip's 540 um2.
+
+Pins
+~~~~
+
+======  =========================================================  ======  ===================
+edge    interfaces                                                 pins    mean pin spacing
+======  =========================================================  ======  ===================
+west    DDC                                                        129     1.4 um over 180 um
+north   FFT samples (west half), bin return (east half)            183     1.1 um over 210 um
+east    framer                                                     147     1.2 um over 180 um
+south   clocks, resets, register ring, symbol strobe, scan         56      3.8 um over 210 um
+======  =========================================================  ======  ===================
+
+Tracks over the SRAM columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the SRAMs only M5 and above are free, and M6 is the only horizontal layer
+between their M4 blockage and M8, which the chip grid keeps. Every read-side wire
+from a channel to the east strip therefore crosses the columns on M6. A stream
+sends its 224-bit payload with symbol, PRB, valid and ready, 239 wires, so the
+eastmost column carries 4 x 239 = 956 wires, and the column west of it carries 717
+plus the compressor's bus of about 240 to the last channel.
+
+The technology LEF of the PDK sets the M6 pitch to 0.064 um, which gives a 168 um
+column 168 / 0.064 = 2,625 M6 tracks. A pair of 0.288 um supply straps with its
+spacing blocks about 12 tracks. At the 5.4 um strap pitch of the stock ASAP7 grid
+the straps take about 370 tracks and leave about 2,250, of which the crossing uses
+43%. We want the crossing to stay under 60% of the free tracks, which rules out
+any M6 strap pitch over the columns finer than about 2 um.
+
+Coefficient broadcast
+~~~~~~~~~~~~~~~~~~~~~
+
+``coef_bank`` sits at about (100, 84), the middle of the west part's east side.
+The multipliers of a band occupy roughly its middle third, and the farthest
+multiplier of the outer bands is about 60 um west and 80 um south (or north) of
+the bank, about 140 um of Manhattan route. Each of the 208 coefficient bits
+reaches four bands, and this distance is why the copies in the streams are
+registered a full cycle ahead of the multiply.
+
+Clocking
+--------
+
+The clock enters at the south centre. One tree serves the core, with each stream's
+clock gate at the root of its band and each SRAM column's gate in its channel.
+``ring_clk`` has its own small tree in the south, around the ring node.
+
+The SRAM clock pins are taken off the macro tree and hung on the register tree two
+or three buffer levels above the leaves of their channel, where they see the clock
+early. The reason is the SRAM's 50 ps hold time. With its typical-only view
+derated by 10% that is 55 ps, plus 8 ps of hold uncertainty, while the fastest
+SDFH clock-to-QN at FF is about 27 to 35 ps. Clocked together, every SRAM input
+would miss hold by about 30 to 35 ps. Fixing that with delay cells would take
+about three buffers on each of 138 inputs per SRAM, or some 3,300 buffers in the
+channels. We plan instead an early arrival of at least 40 ps at FF, which is
+roughly 80 ps at SS. The paths into the SRAM lose those 80 ps, which they can
+afford because their registers sit next to the pins, and the read paths gain them
+after the SRAM's 218 ps clock-to-output.
+
+Power grid and IR drop
+----------------------
+
+The block grid has followpin rails on M1 and M2 and straps on M5, M6 and M7, with
+M5 straps over each SRAM reaching its M4 supply rails. The block's supply pins are
+its M7 straps, where the chip grid on M8 and M9 drops its vias. Signals route on
+M2 to M7.
+
+The kit's SRAM view charges 1.345 pJ on each clock edge, which is 2.69 mW at 1 GHz
+for a clock that runs every cycle. The IR check adds the specification's 2 mW per
+SRAM on top of the view's own power. Gating each column's clock with its
+registered access request limits it to the cycles with a write or a read. That is
+at most two per PRB, and a stream has one PRB every 130.7 cycles.
+
+==============================================  ===========  ============
+SRAM power                                      per SRAM     eight SRAMs
+==============================================  ===========  ============
+clock edges, ungated                            2.69 mW      21.5 mW
+clock edges, gated, two accesses per PRB        0.04 mW      0.33 mW
+leakage, from the SRAM view                     0.13 mW      1.03 mW
+added for the IR check                          2.00 mW      16.0 mW
+total, gated                                    2.17 mW      17.4 mW
+total, ungated                                  4.82 mW      38.6 mW
+==============================================  ===========  ============
+
+Static IR drop is held to the specification's 3% per rail, which is 21 mV at the
+typical corner's 0.7 V, fed at the block's M7 pins. With gated clocks the SRAMs
+draw about 3.1 mA each and 25 mA together, concentrated in the columns. The cells'
+share comes from the workload on the final netlist and has not been measured yet.
+Because the SRAM view is typical only, every SRAM power and timing figure here is
+an estimate, and sign-off derates the SRAM's timing by 10%.
+
+Port timing budgets
+-------------------
+
+Budgets count from the mean clock arrival at the block's registers. Every input is
+driven by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. The last column is
+what is left inside the block after the outside delay and the setup uncertainty,
+for the port buffer, the wire, any logic and the register's own setup or
+clock-to-output.
+Every output is driven from a register.
+
+====================  ======  ==========  ==============  ===============  ==============
+interface             edge    clock       outside delay   direction        left inside
+====================  ======  ==========  ==============  ===============  ==============
+DDC                   west    clk         400 ps          in               570 ps
+FFT samples           north   clk         450 ps          out              520 ps
+FFT bins              north   clk         450 ps          in and out       520 ps
+framer                east    clk         500 ps          in and out       470 ps
+symbol strobe         south   clk         550 ps          in               420 ps
+core reset            south   clk         550 ps          in               420 ps
+register ring         south   ring_clk    4 ns            in and out       5.7 ns
+scan, shift mode      south   both        2 ns            in and out       2.7 ns
+====================  ======  ==========  ==============  ===============  ==============
+
+The minimum outside delay is 0 on every port, and the port registers must meet
+hold with no help from outside. The 2 ns scan budget is 40% of the 5 ns shift
+period. In ``func`` mode the scan ports take the same 550 ps as the core reset.
+
+Outline
+-------
+
+The outline is fixed at RTL freeze from the first synthesis. Its width, height and
+core margin come from the cell area of that trial synthesis at 56% utilization,
+inside the aspect range above, and are entered here at that point together with
+the stream count it settles.
+
+References
+----------
+
+- Mobile Fronthaul for Next Generation Radio Access Networks, section 2.6,
+  Functional Splits.
+- O-RAN Fronthaul Specifications, section 2, Split Option 7-2x, and section 3.2,
+  C/U-Plane.
