@@ -99,7 +99,13 @@ always even. An unmarked beat has the opposite parity of the taken beat before i
 The first beat taken after a core reset is odd unless it is marked. A marked beat
 that would have been odd, except the first one after a core reset, sets
 ``ERROR.sym_odd``. Strobes that come while an earlier strobe has not yet marked a
-beat are merged with it. Note that two beats make one output sample, an odd one
+beat are merged with it.
+
+Two even beats in a row happen only after a strobe on an odd beat. If the second
+comes 4 to 6 cycles after the first, the slot of the first is dropped in every
+stream: it gives no output sample, adds nothing to the AGC power and does
+not start the gain law, though its beat has shifted the delay lines. The marked
+beat's slot goes on as usual. Note that two beats make one output sample, an odd one
 followed by an even one, so a symbol of 8768 input samples gives 4384 outputs.
 
 Streams and output samples
@@ -356,7 +362,8 @@ Where requests meet
   unless it was performed, and no response is sent after a ring reset for a
   request taken before it.
 - A strobe on an odd beat: the beat is taken as even, ``ERROR.sym_odd`` is set,
-  and later beats alternate from it.
+  the slot of the even beat before it is dropped if it began 4 to 6 cycles
+  earlier, and later beats alternate from the marked beat.
 - DDC beats fewer than 4 cycles apart: the later beat is dropped and
   ``ERROR.ddc_early`` is set.
 - A framer stall never stops the DDC side. It holds off the bin port once the
