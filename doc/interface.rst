@@ -223,7 +223,12 @@ Framing rules, applied in the order bins are taken:
   is set.
 
 After a core reset, each stream drops its bins until one with a symbol number
-different from the first bin it took after the reset.
+different from the first bin it took after the reset. Bins dropped this way, and
+bins of a stream number of ``STREAMS`` or more, are taken and ignored, and the
+framing rules do not see them. "Follows position 5" means that the previous bin
+that the framing rules saw was position 5 of the same stream, symbol and PRB. A
+held upper half stays held after it has completed a PRB, until another replaces
+it or a core reset clears it.
 
 Compression
 ~~~~~~~~~~~
@@ -248,7 +253,8 @@ and its symbols in the order they came. Every complete PRB with an index below N
 leaves exactly once, unless it is a duplicate or its symbol is closed before it
 can leave.
 
-- A PRB whose index is N or more is dropped and sets ``ERROR.prb_range``.
+- A PRB whose index is N or more is dropped and sets ``ERROR.prb_range``. It
+  closes no symbol.
 - A PRB of the current symbol that has already left or is already held is
   dropped and sets ``ERROR.prb_duplicate``.
 - A PRB of the current symbol whose slot (PRB number mod 256) still holds an
@@ -258,7 +264,9 @@ can leave.
   PRB is missing and N is more than 256.
 - A PRB of a different symbol closes the current one: the held PRBs of the
   current symbol leave in ascending order, the missing ones are skipped and, if
-  any is missing, ``ERROR.prb_skipped`` is set. The new symbol then starts.
+  any is missing, ``ERROR.prb_skipped`` is set. The new symbol then starts. A
+  PRB of the current symbol that comes after a skip has passed it is a
+  duplicate.
 - A symbol whose N PRBs have all left is complete. A later PRB with the same
   symbol number is a duplicate; one with another number starts a new symbol.
 
