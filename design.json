@@ -15,6 +15,8 @@
     "rtl/bfp_compress.sv",
     "rtl/reorder_queue.sv",
     "rtl/framer_out.sv",
+    "rtl/ring_node.sv",
+    "rtl/reg_file.sv",
     "rtl/reg_ring.sv",
     "rtl/uplink_dfe.sv"
   ],

@@ -318,7 +318,10 @@ Requests carry status 0. The ring master keeps at most one request open on the
 ring. A packet that arrives while the node is still answering a request (from
 the request's last byte to the response's last byte) is dropped and sets
 ``RING_ERROR.overrun``. A packet cut short by ``ring_in_valid`` going low is
-dropped and sets ``RING_ERROR.short``.
+dropped and sets ``RING_ERROR.short``, whatever its node. Bytes of such a packet
+for another node that have already been passed on stay passed on. The node
+decodes the register map itself, so an unmapped address is answered
+``UNMAPPED`` even while the core is in reset.
 
 Register map
 ------------
