@@ -1,7 +1,7 @@
 // Bit-exact transaction model of uplink_dfe
 package dfe_model_pkg;
 
-  localparam int STREAMS = 4;
+  localparam int STREAMS = 3;
   localparam longint FFT_LATENCY = 17;
   localparam int PRB_COUNT_RESET = 273;
   localparam longint POWER_MAX = (64'sd1 <<< 44) - 1;

@@ -3,7 +3,7 @@
 // from the north and leave east to the framer in ascending PRB order. Each stream runs
 // on its own gated clock, the register ring on ring_clk.
 module uplink_dfe #(
-    parameter int STREAMS = 4
+    parameter int STREAMS = 3
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
