@@ -29,11 +29,12 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "uplink_dfe_tb",
-    "files": ["model/dfe_model_pkg.sv", "tb/uplink_dfe_tb.sv"],
-    "inc": [],
+    "files": ["model/dfe_model_pkg.sv", "tb/uplink_dfe_tb_pkg.sv", "tb/uplink_dfe_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=orders", "+test=resets", "+test=swap", "+test=agc",
+                 "+test=enable", "+test=prb_errors", "+test=corners", "+test=ring"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dfe_model_pkg.sv",

@@ -341,7 +341,9 @@ package dfe_model_pkg;
   class back_model;
 
     int prb_count;
-    prb_out_t expected [STREAMS][$];
+    // Sized for eight streams, because with a size that is not a power of two the simulator
+    // (Verilator 5.046) loses pushes into an array of queues.
+    prb_out_t expected [8][$];
     int prb_skip_count, prb_duplicate_count, prb_range_count, bin_framing_count;
 
     // drop after reset
@@ -384,7 +386,7 @@ package dfe_model_pkg;
 
       building = 0;
       last_valid = 0;
-      foreach (expected[s]) begin
+      for (int s = 0; s < STREAMS; s++) begin
         expected[s].delete();
         first_taken[s] = 0;
         dropping[s] = 0;

@@ -37,8 +37,9 @@ module fft_out #(
         end
     end
 
-    assign fft_out_valid = fft_q_valid;
-    assign fft_out_sym_start = fft_q_sym_start;
+    // The register clears at the end of the first reset cycle, so the port is masked in that cycle.
+    assign fft_out_valid = fft_q_valid & ~reset;
+    assign fft_out_sym_start = fft_q_sym_start & ~reset;
     assign fft_out_data = fft_q_data;
 
 endmodule
