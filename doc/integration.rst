@@ -82,10 +82,16 @@ node. Setup is signed off at SS and hold at SS and FF.
 crosses between them, through two-flop synchronizers:
 
 - the write and read request, from the ring node to the core, with address and
-  write data held stable while it is open,
+  write data held stable from the request's rise until the node sees the
+  acknowledge or answers ``ERROR``,
 - the acknowledge, back to the ring node, with the read data and status held
   stable,
-- the synchronized state of the core reset, from the core to the ring node.
+- the core's ready state after a reset, from the core to the ring node,
+- and that ready state as the ring node sees it, echoed back to the core.
+
+The core starts an access only after the request and the echo have both been
+high for two cycles of ``clk``, so two short core resets in a row cannot make it
+perform a write that the node has already answered ``ERROR``.
 
 Every other port and path is in one clock domain.
 

@@ -80,10 +80,13 @@ is low and ring bytes are dropped.
 
 In the first cycle after either reset ends, every port is ready: a DDC beat, a
 bin and a ring packet offered in that cycle are taken as at any other time.
-After a core reset, an access that reaches the ring node in the first ring cycle
-after the reset ends may still be answered ``ERROR``, because the reset state
-takes up to 4 cycles of ``ring_clk`` to cross. An access sent 6 or more cycles of
-``ring_clk`` after the core reset ends is performed.
+The core's reset state takes a few ring cycles to cross, so a ring access to a
+core register whose last byte arrives in the first 3 cycles of ``ring_clk`` after
+the core reset ends may still be answered ``ERROR``, with nothing performed.
+Every access whose first byte is sent after the core reset has ended is
+performed. The node is ready for the next request at most 12 ring cycles after
+it has taken one. These figures hold while ``clk`` runs at least 4 times as fast
+as ``ring_clk``.
 
 DDC input
 ---------

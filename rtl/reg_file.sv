@@ -59,14 +59,26 @@ module reg_file #(
     logic read_q;
     logic reply_q;
     logic ack_q;
+    logic confirm_q;
     logic start;
 
-    assign start = request && ready_q && ready_echo && !perform_q && !read_q && !reply_q && !ack_q;
+    assign start = request && confirm_q && ready_q && ready_echo && !perform_q && !read_q && !reply_q && !ack_q;
 
     // After a core reset we become ready only once the ring node has echoed our
     // not-ready state and dropped its request, and we start only while the echo is
-    // high. A request raised before the reset ends is never performed, and the node
-    // can never miss a short reset and answer ERROR for a write we performed.
+    // high. A request raised before the reset ends is never performed.
+    // Two short resets close together can leave the echo high from the first one
+    // while the node has already seen the second and withdrawn its request, so we
+    // start only after request and echo have both been high for one more cycle
+    // (found by the ring-crossing protocol model).
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            confirm_q <= 1'b0;
+        end else begin
+            confirm_q <= request && ready_echo;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             ready_q <= 1'b0;
