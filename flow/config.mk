@@ -1,0 +1,31 @@
+# uplink_dfe in ORFS: synthesis only, the later stages are flow/scripts/*.tcl
+
+export DESIGN_NAME = uplink_dfe
+export DESIGN_NICKNAME = uplink_dfe
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# sources
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/uplink_dfe.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# libraries: slow corner, LVT first for flops and clock buffers
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# SRAM: the kit has a typical view only, so it serves both corners
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# synthesis
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# our own stages
+include $(PROJECT_DIR)/flow/stages.mk

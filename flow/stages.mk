@@ -1,0 +1,29 @@
+# Settings of our own stages after synthesis, read by flow/scripts/*.tcl
+
+# floorplan: standard cells and SRAMs over the core
+export CORE_UTILIZATION = 56
+export CORE_ASPECT_RATIO = 1.2
+export CORE_MARGIN = 2.16
+export PLACE_SITE = asap7sc7p5t
+
+# SRAM columns: keep-out around each column, logic channel west of it, framer strip along the east edge
+export MACRO_HALO = 1.08
+export MACRO_CHANNEL = 10.8
+export EAST_STRIP = 10.8
+export NORTH_ROWS_MIN = 10.8
+
+# taps
+export TAP_DISTANCE = 25
+
+# placement
+export PLACE_DENSITY = 0.68
+# Routability mode cut the estimated congestion from 1.13 to 1.02 but tripled the placement time, so
+# it is left to the routing step to ask for it.
+export GPL_ROUTABILITY_DRIVEN = 0
+export CLONE_MAX_LOADS = 24
+export FANOUT_BUFFER = BUFx4_ASAP7_75t_L
+
+# routing layers: M8 and M9 carry the chip grid
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,36 @@
+# Placement picture of a database: cells coloured by unit, SRAMs, pins, no power grid.
+# openroad -gui runs it through gui::show; IMAGE_DB and IMAGE_FILE name the input and the PNG.
+read_db $::env(IMAGE_DB)
+
+set units {
+    g_stream 0
+    u_coef_bank 1
+    u_slot_ctrl 1
+    u_ddc_in 1
+    u_fft_out 2
+    u_bfp_compress 3
+    g_queue 4
+    u_framer_out 5
+    u_reg_ring 6
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set top [lindex [split $name .] 0]
+    regsub {\\?\[.*$} $top {} top
+    if {[dict exists $units $top] && ![[$inst getMaster] isBlock]} {
+        gui::highlight_inst $name [dict get $units $top]
+    }
+}
+
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -resolution 0.2 $::env(IMAGE_FILE)
+exit
