@@ -123,7 +123,7 @@ until it is active again.
 
 An active stream takes every beat. An odd beat is held. An even beat shifts both
 of the stream's delay lines and starts an output slot. The slot's output sample
-leaves on ``fft_out_data`` exactly 17 cycles after the cycle in which the even
+leaves on ``fft_out_data`` exactly 18 cycles after the cycle in which the even
 beat was on ``ddc_data``. ``fft_out_valid`` is high in that cycle if any stream
 produced a sample. A stream without a sample in that cycle shows 0 on its lane.
 ``fft_out_sym_start`` is high with the sample of a marked beat.
@@ -169,8 +169,8 @@ of that symbol, 44 bits unsigned and saturated at 2^44 - 1. At the first sample
 of each symbol in which the stream is active, the gain law runs on the power of
 the stream's last active symbol and the new gain applies from that first sample
 on. The law does not run, and the gain stays, if the stream has had no active
-symbol since the core reset. The law, with P the power, t the stream's
-``AGC_TARGET``, and (pi, pq) its ``AGC_PROG_I`` and ``AGC_PROG_Q``:
+symbol since the core reset. The law, with P the power, and t, pi and pq the
+stream's live target and programmed complex value (see below):
 
     L = position of the leading one of P (0 for P = 0)
     f = the 5 bits of P below its leading one, P[L-1:L-5], zero where L < 5
@@ -181,6 +181,19 @@ symbol since the core reset. The law, with P the power, t the stream's
 
 ISQRT is a 64-entry table of 12-bit values, from 4064 (k = 0) down to 2056
 (k = 63). Its values are exactly as the formula gives them.
+
+The live target and programmed value change only together. Writes to
+``AGC_PROG_I``, ``AGC_PROG_Q`` and ``AGC_TARGET`` go to the stream's staged
+registers, and a write of 1 to ``AGC_COMMIT`` sets its commit-pending bit. At the
+next marked beat the three staged values are copied to the live ones and the bit
+clears, whether or not the stream is active. The copy is made in the cycle in
+which the gain law for the marked beat's slot starts, 9 cycles after the marked beat was
+on ``ddc_data``, so the law for that slot and every later one uses the new values,
+and no law ever sees a mix of old and new. A marked beat whose slot is dropped
+(see DDC input) makes no copy, which then waits for the next marked beat. While the bit is set, a write to the
+stream's staged registers is refused (status ``REFUSED``, ``ERROR.agc_refused``
+set, the register keeps its value), and a second commit has no effect. After a
+core reset the staged and live values are both the reset values of the map.
 
 Coefficient banks
 -----------------
@@ -313,7 +326,8 @@ status  name        meaning
 ======  ==========  ============================================================
 0       OK          performed
 1       ERROR       the core is in reset; nothing was performed
-2       REFUSED     a coefficient write refused (see coefficient banks)
+2       REFUSED     a coefficient or staged AGC write refused (see coefficient
+                    banks and AGC)
 3       UNMAPPED    no register at this address; nothing was performed
 ======  ==========  ============================================================
 
@@ -344,13 +358,16 @@ address         name              access  reset      content
 0103            PRB_COUNT         RW      273        [8:0] N, PRBs per symbol (1 to 273)
 0104            ERROR             W1C     0          [0] ddc_early, [1] sym_odd, [2] coef_refused,
                                                      [3] prb_skipped, [4] prb_duplicate,
-                                                     [5] prb_range, [6] bin_framing
+                                                     [5] prb_range, [6] bin_framing,
+                                                     [7] agc_refused
 0105            STREAM_COUNT      RO      STREAMS    number of streams
 0200 + i        COEF0_i           RW      0          bank 0, coefficient i (0 to 12)
 0210 + i        COEF1_i           RW      0          bank 1, coefficient i (0 to 12)
-0300 + 16s      AGC_PROG_I_s      RW      0400       [11:0] programmed I, signed
-0301 + 16s      AGC_PROG_Q_s      RW      0          [11:0] programmed Q, signed
-0302 + 16s      AGC_TARGET_s      RW      10         [4:0] target exponent
+0300 + 16s      AGC_PROG_I_s      RW      0400       [11:0] staged programmed I, signed
+0301 + 16s      AGC_PROG_Q_s      RW      0          [11:0] staged programmed Q, signed
+0302 + 16s      AGC_TARGET_s      RW      10         [4:0] staged target exponent
+0303 + 16s      AGC_COMMIT_s      RW      0          [0] write 1 to commit the staged values;
+                                                     reads 1 while the commit is pending
 0304 + 16s      SYM_POWER0_s      RO      0          power of the last active symbol, [15:0]
 0305 + 16s      SYM_POWER1_s      RO      0          [31:16]
 0306 + 16s      SYM_POWER2_s      RO      0          [43:32] in [11:0]
@@ -370,6 +387,9 @@ Where requests meet
 - A ring write and a bank swap in the same cycle: a coefficient write is judged
   against the bank state of the cycle in which it reaches the core, so a write to
   the bank that becomes active in that cycle is refused.
+- A staged AGC write and the copy at a marked beat in the same cycle: the write
+  is judged against the commit-pending bit of the cycle in which it reaches the
+  core, so it is refused while the bit is still set.
 - A bin against a full slot: ``fft_bin_ready`` is held low until the slot is
   read. Nothing is lost.
 - A reset against an open handshake: see Resets. No write is reported ``OK``

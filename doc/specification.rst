@@ -80,38 +80,62 @@ SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_256x128``
 Pipeline and latency
 --------------------
 
-The latency from the DDC port to the FFT port is exactly 17 cycles, counted from
+The latency from the DDC port to the FFT port is exactly 18 cycles, counted from
 the cycle in which the even beat is on ``ddc_data``. The radio's receive windows
-assume a fixed delay, and 17 leaves 3 cycles inside the specification's bound
+assume a fixed delay, and 18 leaves 2 cycles inside the specification's bound
 of 20. The table below is fixed, since no stage can be added later, and its register
 prefixes matter because the stage balance is measured on them.
 
-=====  =================================================  ===================
+=====  =================================================  ==========================
 cycle  stage                                              registers
-=====  =================================================  ===================
-0      input register, per-stream valid, parity, phase    ``ddc_q``
-1-7    tap select and pre-add, one phase a cycle          ``pre_*``
-1-7    coefficient select into the stream's own copy      ``coef_*``
-2-9    multiply, two stages                               ``mul_*``
-4-10   accumulate, one-cycle loop                         ``acc_*``
-11     partial sums added                                 ``sum_*``
-12     round half to even, saturate                       ``rnd_*``
-13-14  complex gain multiply                              ``gain_*``
-15     shift, round, saturate                             ``gain_out_*``
-16     FFT output register                                ``fft_q``
-17     sample on ``fft_out_data``                         \-
-=====  =================================================  ===================
+=====  =================================================  ==========================
+0      port registers of the beat and the strobe          ``ddc_q``
+1      beat decision, per-stream token and phase, lines   ``slot_token``, ``phase``
+2-8    tap select one phase ahead, pre-add                ``pre_*``
+2-8    coefficient select into the stream's own copy      ``coef_*``
+3-10   multiply, two stages                               ``mul_*``
+5-11   accumulate, one-cycle loop                         ``acc_*``
+12     partial sums added                                 ``sum_*``
+13     round half to even, saturate                       ``rnd_*``
+14-15  complex gain multiply                              ``gain_*``
+16     shift, round, saturate                             ``gain_out_*``
+17     FFT output register                                ``fft_q``
+18     sample on ``fft_out_data``                         \-
+=====  =================================================  ==========================
+
+In an 8-cycle slot the gain law for a new symbol takes cycles 17 to 21 of the old
+symbol's last slot, after that sample's power sum and before the new symbol's first
+sample reaches the gain multiply in cycle 22.
 
 The multiply, accumulate, rounding and gain stages must close at SS with worst
 setup slacks within 150 ps of one another. With the latency fixed, a stage that
 falls behind cannot be split later, and the spread shows from the first synthesis
 whether the cuts between stages sit in the right places.
 
-Each stream keeps its own valid, parity and phase registers and loads them
-straight from the DDC port in cycle 0, which lets tap select start in cycle 1. A
+A strobe can come in the same cycle as the beat it marks, and it enters at the south
+centre with 550 ps of that cycle used outside. That leaves too little to reach
+parity registers up to 200 um away, so ``ddc_valid``, ``ddc_data`` and
+``sym_strobe`` are all registered at their ports in cycle 0. In cycle 1
+``slot_ctrl`` decides from these registers whether the beat is taken, even and
+marked, and the decisions have the rest of the cycle to reach each stream's token
+and phase registers, the clock gates of its delay lines and the bank select. A
 central phase counter with a per-stream clone would cost two more cycles and push
-the latency to 19. The paths from ``ddc_valid`` and ``sym_strobe`` into these
-registers are therefore the cycle-0 paths to watch after placement.
+the latency to 20.
+
+The delay lines shift at the end of cycle 1. They have no reset and load only at a
+shift, so synthesis gates their clock and the shift reaches one clock gate instead
+of 1,152 flops. Each entry has a fill mark that a reset clears, and an entry that
+was not filled shifts on as 0, so the first shift after a reset leaves only zeros
+behind the new sample.
+
+A few choices keep the filter stages short. Tap select runs one phase ahead. During
+phase k a stream registers the taps of phase k + 1, which works because the lines
+only shift at the even beat, and phase 1 adds its pair straight from the shifted
+lines. The coefficient copies hold radix-4 Booth digits, so the first multiply stage
+starts at the partial products. The product, accumulator and partial-sum adders are
+cut into eight blocks with a prefix over the block carries, and each accumulator's
+load select follows its adder. The rounding stage judges saturation on the value
+before the round-up, which leaves a 16-bit increment.
 
 Channel filter
 ~~~~~~~~~~~~~~
@@ -126,8 +150,8 @@ coefficient, and the centre tap takes the oldest odd sample.
 That gives 13 products per component and output. Each component has two
 multipliers, which take 7 phases (14 product slots, one of them idle). A stream
 therefore has 4 multipliers and the block 16 at four streams. The 7 phases use
-cycles 1 to 7 of a slot, and the shortest slot has 8 cycles, which leaves one
-spare. Each multiplier has its own 40-bit accumulator. The two partial sums are
+cycles 2 to 8 after the even beat, and the shortest slot has 8 cycles, which leaves
+one spare. Each multiplier has its own 40-bit accumulator. The two partial sums are
 added, rounded half to even and saturated to 16 bits.
 
 Note that the odd beat of the next pair arrives in cycle 4 or 5 of the slot,
@@ -136,13 +160,14 @@ sample, and both lines shift at the even beat. If the odd line shifted at the od
 beat, the centre sample would be gone before phase 7.
 
 All streams run in lockstep, with the same slot phase and the same selected
-coefficients. The coefficient for a phase is needed at the multiplier one cycle
-after tap select, and each stream registers its own copy of the selected
-coefficients during cycle 1 from the central bank. These copies are the first
-clones, and the broadcast wires from the bank (up to about 140 um of route, see
-the floorplan) get a whole cycle.
+coefficients. The coefficient for a phase is needed at the multiplier in the cycle
+after the phase, and during the phase each stream registers its own copy of it from
+the central bank, as Booth digits. These copies are the first clones, and the
+broadcast wires from the bank (up to about 140 um of route, see the floorplan) get a
+whole cycle.
 
-Each stream's phase copy still drives about 128 mux selects. The specification
+Each component's phase copy still drives up to 64 tap selects, and ``coef_bank``
+keeps its bank select in one copy for each coefficient. The specification
 allows at most 24 loads on a net, and OpenROAD's repair clones only combinational
 cells. Our own script therefore runs after global placement. It splits each shared
 register's loads into clusters of at most 24 by location, duplicates the register
@@ -167,16 +192,56 @@ the position of its leading one and a 64-entry inverse square root table, and
 multiplies the magnitude by the programmed value. The new gain applies from the
 first output sample of the next symbol.
 
-The gain law has exactly 5 cycles. The last sample of a symbol leaves ``rnd_*`` in
-cycle 12 of its slot, its squares take cycles 13 and 14, and the power accumulates
-in cycle 15. In an 8-cycle slot the first sample of the next symbol enters the
-gain multiply in cycle 13 + 8 = 21, and the new gain must be registered by the end
-of cycle 20. That leaves cycles 16 to 20 for a leading-one search over 44 bits,
-the table read and two 12 by 12 multiplies. Folding target and calibration into
-one programmed value is what removes a second complex multiply from this window,
-and each carrier has its own ``agc_gain`` for the same reason. A 9-cycle slot
-gives one cycle more, which the design does not rely on. This window is finding R1
-of the design review.
+The programmed value and the target that a law uses are live copies, and the three
+change only together. Software writes the staged registers and then
+``AGC_COMMIT``, and at the next marked beat the register file copies the staged
+values into the live ones, in the cycle in which the gain law of the marked slot
+starts. A calibration change from (2047, 0) to (0, 2047) written one component at a
+time therefore never reaches a law as (0, 0), and no law mixes an old exponent with
+a new value. While a commit is pending, a write to the stream's staged registers is
+refused and sets ``ERROR.agc_refused``.
+
+The copy takes its cycle from the filter's ``law_start`` rather than from a count
+after the beat, so it stays right when a stage is added ahead of the filter. A
+marked beat that no stream takes starts no law, and a short token chain in the
+register file gives its copy the same cycle. When a strobe on the next odd beat
+drops the marked slot, the copy waits for the law of the later marked beat.
+
+The gain law has exactly 5 cycles. The squares and the power sum of the last sample
+of a symbol take the three cycles after ``rnd_*``, the same cycles as its gain
+multiply and output stage. In an 8-cycle slot the first sample of the next symbol
+enters the gain multiply 8 cycles after the last one did, so the law has the 5
+cycles in between. A 9-cycle slot gives one cycle more, which the design does not
+rely on. This window is finding R1 of the design review.
+
+=====  ========================================================================
+cycle  work in ``agc_gain``
+=====  ========================================================================
+1      power snapshot, leading nonzero group of 4 bits and the 9 bits from its top
+2      leading one and the 5 bits below it, table read, live values taken in
+3      shift, partial products of both gain components in carry-save form
+4      final adds of the two 12 by 12 products
+5      Booth digits, rounding half and saturation mask into the applied registers
+=====  ========================================================================
+
+Each carrier has its own ``agc_gain`` with one multiplier for each gain component.
+Folding target and calibration into one programmed value is what removes a second
+complex multiply from this window.
+
+The complex gain multiply takes the radix-4 Booth digits of the applied gain from
+``agc_gain`` and reduces each component's 13 rows to 3 in its first cycle. The
+second cycle adds the rounding half and resolves the low 16 bits, and the output
+stage resolves the upper 13 bits before it shifts and saturates. The shift then
+rounds half up by itself. The Booth digits and the shift are kept in one register
+copy for each component, which holds their loads near 24.
+
+The symbol power is a 44-bit binary sum with a saturation flag. The squares of a
+sample are reduced to 3 rows in the first cycle, the second cycle adds them to the
+low 32 bits of the power and resolves bits 0 to 15, and the output stage resolves
+bits 16 to 32. The upper 12 bits only take the carry out of the low word, and their
+increment is registered beside them because the power changes at most once a slot.
+Neither the power nor the gain multiply carries across more than 17 bits in one
+cycle.
 
 Compressor
 ~~~~~~~~~~
@@ -258,7 +323,9 @@ a request and acknowledge handshake with two-flop synchronizers, and the address
 and data are held stable while the request is open. Status reads cross back the
 same way. A synchronized copy of the core reset reaches the node, which answers
 accesses to core registers with an error status while it is set. No write is then
-acknowledged and lost.
+acknowledged and lost. The register file refuses a write to the active coefficient
+bank and a staged AGC write while its commit is pending, as described above, and
+each refusal sets its own ``ERROR`` bit.
 
 Clocks, modes and resets
 ------------------------

@@ -2,7 +2,7 @@
 package dfe_model_pkg;
 
   localparam int STREAMS = 3;
-  localparam longint FFT_LATENCY = 17;
+  localparam longint FFT_LATENCY = 18;
   localparam int PRB_COUNT_RESET = 273;
   localparam longint POWER_MAX = (64'sd1 <<< 44) - 1;
 
@@ -105,13 +105,17 @@ package dfe_model_pkg;
   class front_model;
 
     // register image
+    // prog_i, prog_q and target are the live AGC values, which change only when a commit
+    // copies the staged ones at a marked beat.
     bit [STREAMS-1:0] stream_enable;
     logic signed [15:0] coef [2][13];
     bit active_bank, swap_pending;
     int prog_i [STREAMS], prog_q [STREAMS], target [STREAMS];
+    int staged_prog_i [STREAMS], staged_prog_q [STREAMS], staged_target [STREAMS];
+    bit commit_pending [STREAMS];
 
     // status
-    int ddc_early_count, sym_odd_count;
+    int ddc_early_count, sym_odd_count, agc_refused_count;
     longint power_last [STREAMS];
     int gain_i [STREAMS], gain_q [STREAMS], gain_shift [STREAMS];
     fft_sample_t expected [$];
@@ -147,10 +151,15 @@ package dfe_model_pkg;
         prog_i[s] = 'h400;
         prog_q[s] = 0;
         target[s] = 10;
+        staged_prog_i[s] = 'h400;
+        staged_prog_q[s] = 0;
+        staged_target[s] = 10;
+        commit_pending[s] = 0;
       end
 
       ddc_early_count = 0;
       sym_odd_count = 0;
+      agc_refused_count = 0;
       foreach (power_last[s]) begin
         power_last[s] = 0;
         gain_i[s] = 1024;
@@ -182,6 +191,26 @@ package dfe_model_pkg;
 
     function void arm_swap();
       swap_pending = 1;
+    endfunction
+
+    // Staged AGC write of AGC_PROG_I (field 0), AGC_PROG_Q (1) or AGC_TARGET (2). It is refused
+    // while the stream's commit is pending, and the function then returns 1.
+    function bit write_agc_staged(int s, int field, int value);
+      if (commit_pending[s]) begin
+        agc_refused_count++;
+        return 1;
+      end
+      case (field)
+        0: staged_prog_i[s] = sign12(value);
+        1: staged_prog_q[s] = sign12(value);
+        default: staged_target[s] = value & 'h1F;
+      endcase
+      return 0;
+    endfunction
+
+    // A second commit while one is pending has no effect.
+    function void commit_agc(int s);
+      commit_pending[s] = 1;
     endfunction
 
     local function logic signed [39:0] filter_acc(int s, int c);
@@ -277,11 +306,20 @@ package dfe_model_pkg;
       last_beat_cycle = cycle;
       last_beat_even = even;
 
-      // bank swap and stream activity at a marked beat
+      // bank swap, AGC commit and stream activity at a marked beat
+      // The commit lands for every stream, active or not, before the gain law of this beat.
       if (marked) begin
         if (swap_pending) begin
           active_bank = !active_bank;
           swap_pending = 0;
+        end
+        foreach (commit_pending[s]) begin
+          if (commit_pending[s]) begin
+            prog_i[s] = staged_prog_i[s];
+            prog_q[s] = staged_prog_q[s];
+            target[s] = staged_target[s];
+            commit_pending[s] = 0;
+          end
         end
         foreach (active[s]) active[s] = stream_enable[s];
       end

@@ -1,4 +1,4 @@
-// DDC input: takes a beat when the previous taken beat is at least 4 cycles old.
+// DDC input: registers the port, then takes a beat when the previous taken beat is at least 4 cycles old.
 module ddc_in #(
     parameter int STREAMS = 4
 ) (
@@ -11,10 +11,21 @@ module ddc_in #(
     output logic                  err_ddc_early
 );
 
+    // port register
+    // A beat offered in a reset cycle is dropped here, so the beat decision needs no reset term.
+    // The streams read ddc_q only in the cycle in which its beat is taken, so it loads every cycle
+    // and beat_take stays off 32 x STREAMS enables.
+    logic port_valid;
+
+    always_ff @(posedge clk) begin
+        port_valid <= ddc_valid & ~reset;
+        ddc_q <= ddc_data;
+    end
+
     // beats taken 1, 2 and 3 cycles ago
     logic [3:1] recent_take;
 
-    assign beat_take = ddc_valid & ~reset & ~|recent_take;
+    assign beat_take = port_valid & ~|recent_take;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -22,14 +33,8 @@ module ddc_in #(
             err_ddc_early <= 1'b0;
         end else begin
             recent_take <= {recent_take[2:1], beat_take};
-            err_ddc_early <= ddc_valid & |recent_take;
+            err_ddc_early <= port_valid & |recent_take;
         end
-    end
-
-    // The streams read ddc_q only in the cycle after a taken beat, so it loads every cycle.
-    // This keeps beat_take, which is late from the port, off 32 x STREAMS enables.
-    always_ff @(posedge clk) begin
-        ddc_q <= ddc_data;
     end
 
 endmodule

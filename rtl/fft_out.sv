@@ -1,4 +1,7 @@
 // FFT sample output register. A lane without a sample in this cycle drives 0.
+// The register takes the core reset straight from its port register, one cycle ahead of the
+// other units, so it is already clear in the first cycle of a reset and every output still
+// comes from a register.
 module fft_out #(
     parameter int STREAMS = 4
 ) (
@@ -37,9 +40,8 @@ module fft_out #(
         end
     end
 
-    // The register clears at the end of the first reset cycle, so the port is masked in that cycle.
-    assign fft_out_valid = fft_q_valid & ~reset;
-    assign fft_out_sym_start = fft_q_sym_start & ~reset;
+    assign fft_out_valid = fft_q_valid;
+    assign fft_out_sym_start = fft_q_sym_start;
     assign fft_out_data = fft_q_data;
 
 endmodule

@@ -31,6 +31,10 @@ module reg_file #(
     output logic [12*STREAMS-1:0]  agc_prog_q,
     output logic [5*STREAMS-1:0]   agc_target,
 
+    // marked beat and gain law start, for the AGC commit
+    input  logic                   symbol_start,
+    input  logic                   law_start,
+
     // status
     input  logic                   active_bank,
     input  logic                   swap_pending,
@@ -127,8 +131,17 @@ module reg_file #(
     logic       misc_hit;
     logic       bank_hit;
     logic       agc_hit;
+    logic       agc_staged_hit;
+    logic       agc_commit_hit;
+    logic       coef_refused;
+    logic       agc_refused;
     logic       refused;
     logic       write_now;
+
+    logic [12*STREAMS-1:0] staged_prog_i;
+    logic [12*STREAMS-1:0] staged_prog_q;
+    logic [5*STREAMS-1:0]  staged_target;
+    logic [STREAMS-1:0]    commit_pending;
 
     assign page = command_address[15:8];
     assign offset = command_address[7:0];
@@ -138,7 +151,11 @@ module reg_file #(
     assign misc_hit = page == 8'h01 && offset <= 8'h05;
     assign bank_hit = page == 8'h02 && offset[7:5] == 3'b000 && field <= 4'd12;
     assign agc_hit = page == 8'h03 && int'(stream) < STREAMS;
-    assign refused = bank_hit && command_write && (offset[4] == active_bank || swap_pending);
+    assign agc_staged_hit = agc_hit && field <= 4'h2;
+    assign agc_commit_hit = agc_hit && field == 4'h3;
+    assign coef_refused = bank_hit && command_write && (offset[4] == active_bank || swap_pending);
+    assign agc_refused = agc_staged_hit && command_write && |(commit_pending & (STREAMS'(1) << stream));
+    assign refused = coef_refused || agc_refused;
     assign write_now = perform_q && command_write;
 
     // status, judged in the perform cycle
@@ -149,15 +166,15 @@ module reg_file #(
     end
 
     // control and error registers
-    logic [6:0] error_flags;
-    logic [6:0] error_clear;
-    logic [6:0] error_events;
+    logic [7:0] error_flags;
+    logic [7:0] error_clear;
+    logic [7:0] error_events;
     logic       swap_q;
     logic       bank_write_q;
 
-    assign error_clear = write_now && misc_hit && offset[2:0] == 3'd4 ? command_data[6:0] : 7'd0;
-    assign error_events = {err_bin_framing, err_prb_range, err_prb_duplicate, err_prb_skip,
-                           perform_q && refused, err_sym_odd, err_ddc_early};
+    assign error_clear = write_now && misc_hit && offset[2:0] == 3'd4 ? command_data[7:0] : 8'd0;
+    assign error_events = {perform_q && agc_refused, err_bin_framing, err_prb_range, err_prb_duplicate,
+                           err_prb_skip, perform_q && coef_refused, err_sym_odd, err_ddc_early};
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -175,7 +192,7 @@ module reg_file #(
             end
             error_flags <= (error_flags & ~error_clear) | error_events;
             swap_q <= write_now && misc_hit && offset[2:0] == 3'd1 && command_data[0];
-            bank_write_q <= write_now && bank_hit && !refused;
+            bank_write_q <= write_now && bank_hit && !coef_refused;
         end
     end
 
@@ -187,9 +204,59 @@ module reg_file #(
     assign coef_write_index = field;
     assign coef_write_data = command_data;
 
-    // AGC programming per stream
+    // AGC commit event
+    // The copy into the live values is made in the cycle in which the gain law of the marked
+    // slot starts, so the law for that slot already sees the new values and no law sees a mix.
+    // A marked beat that no stream takes starts no law, and a chain like the filter's slot
+    // token gives it the same cycle. A later marked beat 4 to 6 cycles on drops the slot, as
+    // in the filter, and the copy then waits for the law of the later one. The chain counts
+    // from symbol_start, so a stage added ahead of slot_ctrl moves it along with the filter,
+    // but a stage added inside the filter needs one here too.
+    logic       mark_q;
+    logic [7:1] idle_token;
+    logic       idle_law_start;
+    logic       agc_copy;
+
     always_ff @(posedge clk) begin
         if (reset) begin
+            mark_q <= 1'b0;
+            idle_token <= '0;
+            idle_law_start <= 1'b0;
+        end else begin
+            mark_q <= symbol_start;
+            idle_token <= {idle_token[6:2] & ~{5{mark_q}}, idle_token[1], symbol_start && stream_enable == '0};
+            idle_law_start <= idle_token[7] && !mark_q;
+        end
+    end
+
+    assign agc_copy = law_start || idle_law_start;
+
+    // AGC staged and live values per stream
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            for (int s = 0; s < STREAMS; s++) begin
+                staged_prog_i[12*s +: 12] <= 12'h400;
+                staged_prog_q[12*s +: 12] <= 12'h000;
+                staged_target[5*s +: 5] <= 5'd10;
+            end
+        end else begin
+            for (int s = 0; s < STREAMS; s++) begin
+                if (write_now && agc_staged_hit && int'(stream) == s && !commit_pending[s]) begin
+                    case (field)
+                        4'h0: staged_prog_i[12*s +: 12] <= command_data[11:0];
+                        4'h1: staged_prog_q[12*s +: 12] <= command_data[11:0];
+                        4'h2: staged_target[5*s +: 5] <= command_data[4:0];
+                        default: ;
+                    endcase
+                end
+            end
+        end
+    end
+
+    // A commit written while one is pending has no effect, even in the cycle of the copy.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            commit_pending <= '0;
             for (int s = 0; s < STREAMS; s++) begin
                 agc_prog_i[12*s +: 12] <= 12'h400;
                 agc_prog_q[12*s +: 12] <= 12'h000;
@@ -197,13 +264,15 @@ module reg_file #(
             end
         end else begin
             for (int s = 0; s < STREAMS; s++) begin
-                if (write_now && agc_hit && int'(stream) == s) begin
-                    case (field)
-                        4'h0: agc_prog_i[12*s +: 12] <= command_data[11:0];
-                        4'h1: agc_prog_q[12*s +: 12] <= command_data[11:0];
-                        4'h2: agc_target[5*s +: 5] <= command_data[4:0];
-                        default: ;
-                    endcase
+                if (commit_pending[s]) begin
+                    if (agc_copy) begin
+                        commit_pending[s] <= 1'b0;
+                        agc_prog_i[12*s +: 12] <= staged_prog_i[12*s +: 12];
+                        agc_prog_q[12*s +: 12] <= staged_prog_q[12*s +: 12];
+                        agc_target[5*s +: 5] <= staged_target[5*s +: 5];
+                    end
+                end else if (write_now && agc_commit_hit && int'(stream) == s && command_data[0]) begin
+                    commit_pending[s] <= 1'b1;
                 end
             end
         end
@@ -227,9 +296,10 @@ module reg_file #(
     always_comb begin
         for (int s = 0; s < STREAMS; s++) begin
             case (field)
-                4'h0: agc_entry[s] = {4'd0, agc_prog_i[12*s +: 12]};
-                4'h1: agc_entry[s] = {4'd0, agc_prog_q[12*s +: 12]};
-                4'h2: agc_entry[s] = {11'd0, agc_target[5*s +: 5]};
+                4'h0: agc_entry[s] = {4'd0, staged_prog_i[12*s +: 12]};
+                4'h1: agc_entry[s] = {4'd0, staged_prog_q[12*s +: 12]};
+                4'h2: agc_entry[s] = {11'd0, staged_target[5*s +: 5]};
+                4'h3: agc_entry[s] = {15'd0, commit_pending[s]};
                 4'h4: agc_entry[s] = agc_power[44*s +: 16];
                 4'h5: agc_entry[s] = agc_power[44*s+16 +: 16];
                 4'h6: agc_entry[s] = {4'd0, agc_power[44*s+32 +: 12]};
@@ -259,7 +329,7 @@ module reg_file #(
             3'd0: misc_word = 16'(stream_enable);
             3'd2: misc_word = {14'd0, swap_pending, active_bank};
             3'd3: misc_word = {7'd0, prb_count};
-            3'd4: misc_word = {9'd0, error_flags};
+            3'd4: misc_word = {8'd0, error_flags};
             3'd5: misc_word = 16'(STREAMS);
             default: misc_word = 16'd0;
         endcase

@@ -29,6 +29,10 @@ module reg_ring #(
     output logic [12*STREAMS-1:0]  agc_prog_q,
     output logic [5*STREAMS-1:0]   agc_target,
 
+    // marked beat and gain law start, for the AGC commit
+    input  logic                   symbol_start,
+    input  logic                   law_start,
+
     // status
     input  logic                   active_bank,
     input  logic                   swap_pending,
@@ -145,6 +149,8 @@ module reg_ring #(
         .agc_prog_i        (agc_prog_i),
         .agc_prog_q        (agc_prog_q),
         .agc_target        (agc_target),
+        .symbol_start      (symbol_start),
+        .law_start         (law_start),
         .active_bank       (active_bank),
         .swap_pending      (swap_pending),
         .coef_bank0        (coef_bank0),

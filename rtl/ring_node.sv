@@ -108,7 +108,7 @@ module ring_node #(
 
     always_comb begin
         case (offset[3:0])
-            4'h0, 4'h1, 4'h2, 4'h4, 4'h5, 4'h6, 4'h8, 4'h9, 4'hA: agc_field = 1'b1;
+            4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h8, 4'h9, 4'hA: agc_field = 1'b1;
             default: agc_field = 1'b0;
         endcase
     end

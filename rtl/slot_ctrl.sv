@@ -2,8 +2,8 @@
 // A taken beat is marked when a strobe came at or before it and no earlier beat took that strobe.
 // A marked beat is even, and any other beat has the opposite parity of the beat before it. Each
 // stream reloads its activity from stream_enable at a marked beat, and that beat already follows
-// the new value. The cycle-0 decisions stay combinational and a few gates deep, because every
-// stream registers them straight from the port in the same cycle.
+// the new value. The strobe and the beat are both registered at their ports, so the decisions
+// are made one cycle after the beat and have the rest of that cycle to reach every stream.
 module slot_ctrl #(
     parameter int STREAMS = 4
 ) (
@@ -20,6 +20,7 @@ module slot_ctrl #(
     output logic               err_sym_odd
 );
 
+    logic               strobe_port;
     logic               strobe_pending;
     logic               last_even;
     logic               mark_seen;
@@ -27,8 +28,13 @@ module slot_ctrl #(
     logic               strobe_seen;
     logic               even;
 
-    // beat decisions, cycle 0
-    assign strobe_seen = sym_strobe | strobe_pending;
+    // strobe port register, cleared like the DDC port in reset
+    always_ff @(posedge clk) begin
+        strobe_port <= sym_strobe & ~reset;
+    end
+
+    // beat decisions
+    assign strobe_seen = strobe_port | strobe_pending;
     assign symbol_start = beat_take & strobe_seen;
     assign take_sym_start = symbol_start;
     assign even = strobe_seen | ~last_even;

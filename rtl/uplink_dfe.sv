@@ -209,11 +209,13 @@ module uplink_dfe #(
         );
     end
 
+    // The output register takes the port stage of the core reset, so it is clear in the first
+    // reset cycle.
     fft_out #(
         .STREAMS (STREAMS)
     ) u_fft_out (
         .clk               (clk),
-        .reset             (reset_front),
+        .reset             (rst_port_q),
         .lane_valid        (lane_valid),
         .lane_sym_start    (lane_sym_start),
         .lane_data         (lane_data),
@@ -321,6 +323,8 @@ module uplink_dfe #(
         .agc_prog_i        (agc_prog_i),
         .agc_prog_q        (agc_prog_q),
         .agc_target        (agc_target),
+        .symbol_start      (symbol_start),
+        .law_start         (|law_start),
         .active_bank       (active_bank),
         .swap_pending      (swap_pending),
         .coef_bank0        (coef_bank0),

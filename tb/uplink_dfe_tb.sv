@@ -6,7 +6,7 @@ module uplink_dfe_tb;
     import dfe_model_pkg::*;
     import uplink_dfe_tb_pkg::*;
 
-    localparam int LATENCY = 17;
+    localparam int LATENCY = 18;
     localparam int LATE_LIMIT = 3;
     localparam int MAX_ERRORS = 10;
     localparam int SHORT_PRBS = 25;
@@ -35,6 +35,7 @@ module uplink_dfe_tb;
     localparam int AGC_PROG_I = 0;
     localparam int AGC_PROG_Q = 1;
     localparam int AGC_TARGET = 2;
+    localparam int AGC_COMMIT = 3;
     localparam int AGC_POWER0 = 4;
     localparam int AGC_POWER1 = 5;
     localparam int AGC_POWER2 = 6;
@@ -55,6 +56,7 @@ module uplink_dfe_tb;
     localparam int ERR_PRB_DUPLICATE = 4;
     localparam int ERR_PRB_RANGE = 5;
     localparam int ERR_BIN_FRAMING = 6;
+    localparam int ERR_AGC_REFUSED = 7;
 
     // ports
     logic                   clk = 1'b0;
@@ -228,7 +230,8 @@ module uplink_dfe_tb;
     bit core_in_reset = 1'b1;
     bit core_in_reset_last = 1'b1;
     int core_reset_count = 0;
-    realtime core_reset_edge_time = 0.0;
+    realtime core_reset_start_time = -1000.0;
+    longint core_ready_ring_cycle = -1000;
     bit checks_on = 1'b0;
 
     function automatic bit core_reset_in_cycle();
@@ -236,7 +239,7 @@ module uplink_dfe_tb;
     endfunction
 
     // error image: ERROR bits as the block must show them
-    logic [6:0] error_image = '0;
+    logic [7:0] error_image = '0;
     int seen_ddc_early = 0;
     int seen_sym_odd = 0;
     int seen_prb_skip = 0;
@@ -261,6 +264,11 @@ module uplink_dfe_tb;
     endfunction
 
     // FFT sample port
+    longint sym_start_beat_cycle = -1;
+    longint sym_start_latency = -1;
+    longint lanes_checked = 0;
+    longint lanes_saturated = 0;
+
     function automatic void check_fft_output();
         fft_sample_t expected_sample;
         longint latency;
@@ -270,8 +278,11 @@ module uplink_dfe_tb;
         end
 
         if (core_in_reset) begin
-            if (seen_fft_valid) begin
-                fail("fft_out_valid high while the core is in reset");
+            if (seen_fft_valid || seen_fft_sym_start) begin
+                fail("fft_out_valid or fft_out_sym_start high while the core is in reset");
+            end
+            if (seen_fft_data != '0) begin
+                fail("fft_out_data not 0 while the core is in reset, where no stream has a sample");
             end
             while (front.expected.size() > 0
                    && front.expected[front.expected.size()-1].beat_cycle + LATENCY >= cycle) begin
@@ -295,6 +306,10 @@ module uplink_dfe_tb;
                 fail($sformatf("sample of the beat at cycle %0d left after %0d cycles, not %0d",
                                expected_sample.beat_cycle, latency, LATENCY));
             end
+            if (seen_fft_sym_start && expected_sample.sym_start) begin
+                sym_start_beat_cycle = expected_sample.beat_cycle;
+                sym_start_latency = latency;
+            end
             if (seen_fft_sym_start !== expected_sample.sym_start) begin
                 fail($sformatf("fft_out_sym_start %b, expected %b (beat at cycle %0d)",
                                seen_fft_sym_start, expected_sample.sym_start, expected_sample.beat_cycle));
@@ -302,6 +317,12 @@ module uplink_dfe_tb;
             for (int s = 0; s < STREAMS; s++) begin
                 logic [31:0] want;
                 want = expected_sample.lane_valid[s] ? expected_sample.data[32*s +: 32] : 32'h0;
+                if (expected_sample.lane_valid[s]) begin
+                    lanes_checked++;
+                    if (want[15:0] inside {16'h7fff, 16'h8000} || want[31:16] inside {16'h7fff, 16'h8000}) begin
+                        lanes_saturated++;
+                    end
+                end
                 if (seen_fft_data[32*s +: 32] !== want) begin
                     fail($sformatf("stream %0d sample of the beat at cycle %0d is I %0d Q %0d, expected I %0d Q %0d",
                                    s, expected_sample.beat_cycle,
@@ -463,11 +484,11 @@ module uplink_dfe_tb;
         first_after_reset = 1'b0;
         if (core_in_reset && !core_in_reset_last) begin
             core_reset_count++;
-            core_reset_edge_time = $realtime;
+            core_reset_start_time = $realtime;
         end
         if (!core_in_reset && core_in_reset_last) begin
             first_after_reset = 1'b1;
-            core_reset_edge_time = $realtime;
+            core_ready_ring_cycle = ring_cycle;
         end
 
         // A reset acting clears the queues and the half-sent PRB. The model
@@ -601,6 +622,7 @@ module uplink_dfe_tb;
     localparam int PATTERN_EXTREME = 1;
     localparam int PATTERN_ODD = 2;
     localparam int PATTERN_TONE = 3;
+    localparam int PATTERN_CONSTANT = 4;
 
     localparam int PARITY_EVEN = 0;
     localparam int PARITY_ODD = 1;
@@ -620,14 +642,17 @@ module uplink_dfe_tb;
     bit ddc_amplitude_pending = 1'b0;
     real ddc_phase [STREAMS];
     real ddc_step [STREAMS];
+    logic [31:0] ddc_constant [STREAMS];
     logic [32*STREAMS-1:0] ddc_script [$];
 
     // strobe requests
     bit strobe_request = 1'b0;
     int strobe_parity = PARITY_EVEN;
     int strobe_slot = 0;
+    int strobe_lead = 0;
     bit strobe_done = 1'b0;
     bit strobe_now = 1'b0;
+    longint marked_beat_cycle = -1;
 
     // beat parity as the driver expects the block to count it
     bit next_beat_even = 1'b0;
@@ -664,6 +689,9 @@ module uplink_dfe_tb;
                     beat[32*s +: 16] = 16'(2 * $signed($urandom_range(30)) - 29);
                     beat[32*s+16 +: 16] = 16'(2 * $signed($urandom_range(30)) - 29);
                 end
+                PATTERN_CONSTANT: begin
+                    beat[32*s +: 32] = ddc_constant[s];
+                end
                 default: begin
                     i_value = $rtoi(ddc_amplitude[s] * $cos(ddc_phase[s]));
                     q_value = $rtoi(ddc_amplitude[s] * $sin(ddc_phase[s]));
@@ -681,6 +709,17 @@ module uplink_dfe_tb;
             endcase
         end
         return beat;
+    endfunction
+
+    // whether a beat taken in this cycle would suit the requested strobe
+    function automatic bit strobe_fits(longint beat_cycle);
+        bit parity_fits;
+        bit slot_fits;
+        parity_fits = (strobe_parity == PARITY_ANY)
+                      || (strobe_parity == PARITY_EVEN && next_beat_even)
+                      || (strobe_parity == PARITY_ODD && !next_beat_even);
+        slot_fits = (strobe_slot == 0) || (beat_cycle - last_even_cycle == strobe_slot);
+        return parity_fits && slot_fits;
     endfunction
 
     function automatic longint air_rate_cycle(longint index);
@@ -708,6 +747,13 @@ module uplink_dfe_tb;
         sym_strobe = 1'b0;
         ddc_valid = beat || extra;
 
+        // A request with a lead raises the strobe that many cycles ahead of
+        // the next beat, and the beat is marked by the pending strobe.
+        if (strobe_request && strobe_lead > 0 && !mark_pending && ddc_mode != DDC_OFF
+            && ddc_next_cycle - cycle == strobe_lead && strobe_fits(ddc_next_cycle)) begin
+            strobe_now = 1'b1;
+        end
+
         if (strobe_now) begin
             sym_strobe = 1'b1;
             strobe_now = 1'b0;
@@ -730,20 +776,13 @@ module uplink_dfe_tb;
             bit even;
 
             marked = mark_pending;
-            if (strobe_request && !marked) begin
-                bit parity_fits;
-                bit slot_fits;
-                parity_fits = (strobe_parity == PARITY_ANY)
-                              || (strobe_parity == PARITY_EVEN && next_beat_even)
-                              || (strobe_parity == PARITY_ODD && !next_beat_even);
-                slot_fits = (strobe_slot == 0) || (cycle - last_even_cycle == strobe_slot);
-                if (parity_fits && slot_fits) begin
-                    sym_strobe = 1'b1;
-                    marked = 1'b1;
-                end
+            if (strobe_request && strobe_lead == 0 && !marked && strobe_fits(cycle)) begin
+                sym_strobe = 1'b1;
+                marked = 1'b1;
             end
             even = marked || next_beat_even;
             if (marked) begin
+                marked_beat_cycle = cycle;
                 strobe_request = 1'b0;
                 strobe_done = 1'b1;
                 mark_pending = 1'b0;

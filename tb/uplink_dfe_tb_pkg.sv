@@ -93,6 +93,7 @@ package uplink_dfe_tb_pkg;
         // two the simulator (Verilator 5.046) loses pushes into an array of queues.
         unit_t units [8][$];
         bin_t planned [$];
+        int lost_prb = -1;
 
         function new();
             for (int s = 0; s < STREAMS; s++) begin
@@ -116,17 +117,21 @@ package uplink_dfe_tb_pkg;
         endfunction
 
         function void add_prb(int stream, int symbol, int prb);
-            add_unit(stream, symbol, 12 * prb, 12);
+            if (prb != lost_prb) begin
+                add_unit(stream, symbol, 12 * prb, 12);
+            end
         endfunction
 
-        // One symbol of a stream. With an odd count the natural and shuffled
-        // orders split the DC PRB as the natural FFT order does.
-        function void add_symbol(int stream, int symbol, int order, int prbs);
+        // One symbol of a stream, without PRB lost when that is 0 or more.
+        // With an odd count the natural and shuffled orders split the DC PRB
+        // as the natural FFT order does.
+        function void add_symbol(int stream, int symbol, int order, int prbs, int lost = -1);
             int dc;
             bit split;
             int list [$];
             dc = (6 * prbs) / 12;
             split = (prbs % 2) == 1;
+            lost_prb = lost;
             case (order)
                 ORDER_NATURAL: begin
                     if (split) begin
@@ -169,6 +174,7 @@ package uplink_dfe_tb_pkg;
                     end
                 end
             endcase
+            lost_prb = -1;
         endfunction
 
         // whole symbols for every stream in the mask, each with its next number

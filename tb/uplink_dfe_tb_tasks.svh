@@ -46,9 +46,9 @@
     endfunction
 
     task automatic ring_access(input bit write, input logic [15:0] address, input logic [15:0] data,
-                               output logic [7:0] status, output logic [15:0] read_data, output bit answered);
+                               output logic [7:0] status, output logic [15:0] read_data, output bit answered,
+                               output longint sent_cycle);
         ring_packet_t response;
-        longint sent_cycle;
         logic [15:0] request_data;
 
         while (ring_received.size() > 0) begin
@@ -92,9 +92,14 @@
             return 1'b1;
         end
         if (address >= ADDR_AGC && address < ADDR_AGC + 16 * STREAMS) begin
-            return address[3:0] inside {4'h0, 4'h1, 4'h2, 4'h4, 4'h5, 4'h6, 4'h8, 4'h9, 4'ha};
+            return address[3:0] inside {4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h8, 4'h9, 4'ha};
         end
         return 1'b0;
+    endfunction
+
+    function automatic bit is_agc_staged(logic [15:0] address);
+        return address >= ADDR_AGC && address < ADDR_AGC + 16 * STREAMS
+               && int'(address[3:0]) inside {AGC_PROG_I, AGC_PROG_Q, AGC_TARGET};
     endfunction
 
     function automatic bit is_core_register(logic [15:0] address);
@@ -103,6 +108,16 @@
 
     function automatic bit coefficient_refused(logic [15:0] address);
         return front.swap_pending || (address[4] == front.active_bank);
+    endfunction
+
+    function automatic bit write_refused(logic [15:0] address);
+        if (is_coefficient(address)) begin
+            return coefficient_refused(address);
+        end
+        if (is_agc_staged(address)) begin
+            return front.commit_pending[int'(address[7:4])];
+        end
+        return 1'b0;
     endfunction
 
     function automatic logic [15:0] register_value(logic [15:0] address);
@@ -115,9 +130,10 @@
             s = int'(address[7:4]);
             power = 44'(front.power_last[s]);
             case (int'(address[3:0]))
-                AGC_PROG_I: return 16'(front.prog_i[s]) & 16'h0fff;
-                AGC_PROG_Q: return 16'(front.prog_q[s]) & 16'h0fff;
-                AGC_TARGET: return 16'(front.target[s]) & 16'h001f;
+                AGC_PROG_I: return 16'(front.staged_prog_i[s]) & 16'h0fff;
+                AGC_PROG_Q: return 16'(front.staged_prog_q[s]) & 16'h0fff;
+                AGC_TARGET: return 16'(front.staged_target[s]) & 16'h001f;
+                AGC_COMMIT: return {15'h0, front.commit_pending[s]};
                 AGC_POWER0: return power[15:0];
                 AGC_POWER1: return power[31:16];
                 AGC_POWER2: return {4'h0, power[43:32]};
@@ -133,7 +149,7 @@
             ADDR_STREAM_ENABLE: return 16'(front.stream_enable);
             ADDR_BANK_STATUS: return {14'h0, front.swap_pending, front.active_bank};
             ADDR_PRB_COUNT: return 16'(back.prb_count);
-            ADDR_ERROR: return {9'h0, error_image};
+            ADDR_ERROR: return {8'h0, error_image};
             ADDR_STREAM_COUNT: return 16'(STREAMS);
             default: return 16'h0;
         endcase
@@ -141,9 +157,9 @@
 
     // The model's register image follows a write when its OK response arrives,
     // while the block acts on it a little earlier. Writes to STREAM_ENABLE,
-    // BANK_SWAP, the coefficients and the AGC registers are therefore only made
-    // by a test thread that has no strobe pending (see start_symbol), and
-    // PRB_COUNT only while no bins are in flight.
+    // BANK_SWAP, the coefficients and AGC_COMMIT are therefore only made by a
+    // test thread that has no strobe pending (see start_symbol), and PRB_COUNT
+    // only while no bins are in flight.
     function automatic void apply_write(logic [15:0] address, logic [15:0] data);
         int s;
         if (is_coefficient(address)) begin
@@ -152,12 +168,11 @@
         end
         if (address >= ADDR_AGC && address < ADDR_AGC + 16 * STREAMS) begin
             s = int'(address[7:4]);
-            case (int'(address[3:0]))
-                AGC_PROG_I: front.prog_i[s] = int'($signed(data[11:0]));
-                AGC_PROG_Q: front.prog_q[s] = int'($signed(data[11:0]));
-                AGC_TARGET: front.target[s] = int'(data[4:0]);
-                default: ;
-            endcase
+            if (is_agc_staged(address)) begin
+                void'(front.write_agc_staged(s, int'(address[3:0]), int'(data)));
+            end else if (int'(address[3:0]) == AGC_COMMIT && data[0]) begin
+                front.commit_agc(s);
+            end
             return;
         end
         case (address)
@@ -165,39 +180,49 @@
             ADDR_STREAM_ENABLE: front.stream_enable = data[STREAMS-1:0];
             ADDR_BANK_SWAP: if (data[0]) front.arm_swap();
             ADDR_PRB_COUNT: back.prb_count = int'(data[8:0]);
-            ADDR_ERROR: error_image &= ~data[6:0];
+            ADDR_ERROR: error_image &= ~data[7:0];
             default: ;
         endcase
     endfunction
 
-    // the core reset state reaches the node within 4 ring cycles; an access sent
-    // 6 cycles after an edge must see the new state, and one more covers the phase
-    localparam real RESET_CROSSING_NS = 70.0;
+    // The interface gives no figure for how soon the node sees a core reset
+    // begin, so an access sent up to this long before it may answer either way.
+    localparam real RESET_START_NS = 70.0;
 
-    // One access, judged when its response arrives. Near a core reset edge the
-    // node may answer either way, and a write is only taken into the image when
-    // no reset acted while it was open.
+    // Once the core reset ends, only an access whose last byte is sampled in
+    // the first 3 ring cycles after it may still be answered ERROR.
+    localparam int RESET_END_RING_CYCLES = 3;
+
+    // One access, judged when its response arrives. Near a core reset the node
+    // may answer either way, and a write is only taken into the image when no
+    // reset acted while it was open.
     task automatic ring_transaction(input bit write, input logic [15:0] address, input logic [15:0] data,
                                     output logic [7:0] status, output logic [15:0] value, input bit check_data);
         realtime sent_time;
         int resets_before;
         bit answered;
         bit near_reset;
+        longint sent_cycle;
+        longint last_byte_after_ready;
         logic [7:0] normal_status;
         logic [7:0] want_status;
         logic [15:0] want_data;
 
         sent_time = $realtime;
         resets_before = core_reset_count;
-        ring_access(write, address, data, status, value, answered);
+        ring_access(write, address, data, status, value, answered, sent_cycle);
         if (!answered) begin
             return;
         end
 
-        near_reset = is_core_register(address) && core_reset_edge_time > sent_time - RESET_CROSSING_NS;
+        // byte 5 is sampled at ring edge sent_cycle + 6, counted as ring_cycle counts them
+        last_byte_after_ready = sent_cycle + 6 - core_ready_ring_cycle;
+        near_reset = is_core_register(address)
+                     && (core_reset_start_time > sent_time - RESET_START_NS
+                         || last_byte_after_ready <= RESET_END_RING_CYCLES);
         if (!is_mapped(address)) begin
             normal_status = STATUS_UNMAPPED;
-        end else if (write && is_coefficient(address) && coefficient_refused(address)) begin
+        end else if (write && write_refused(address)) begin
             normal_status = STATUS_REFUSED;
         end else begin
             normal_status = STATUS_OK;
@@ -229,7 +254,7 @@
             want_data = 16'h0;
         end
         if (status == STATUS_REFUSED) begin
-            error_image[ERR_COEF_REFUSED] = 1'b1;
+            error_image[is_coefficient(address) ? ERR_COEF_REFUSED : ERR_AGC_REFUSED] = 1'b1;
         end
         if (check_data && value !== want_data) begin
             fail($sformatf("%0s of %h returned %h, expected %h", write ? "write" : "read", address, value, want_data));
@@ -362,10 +387,17 @@
         end
     endtask
 
+    // With 20 samples a symbol, the gain law at this target leaves an output
+    // level of about 2000 rms, so few samples saturate and the filter and gain
+    // arithmetic stay visible at the port. The reset target of 10 saturates.
+    localparam int LOW_TARGET = 3;
+
+    // staged values and their commit, which lands with the next marked beat
     task automatic program_agc(int stream, int prog_i, int prog_q, int target);
         reg_write(agc_address(stream, AGC_PROG_I), 16'(prog_i) & 16'h0fff);
         reg_write(agc_address(stream, AGC_PROG_Q), 16'(prog_q) & 16'h0fff);
         reg_write(agc_address(stream, AGC_TARGET), 16'(target));
+        reg_write(agc_address(stream, AGC_COMMIT), 16'h0001);
     endtask
 
     task automatic program_bank(int bank, coefficient_set_t set);
@@ -578,6 +610,7 @@
         end
         $display("test %s: %0d samples, %0d bins, PRBs per stream%s, %0d bin stall and %0d framer stall cycles",
                  test_name, samples_seen, bins_taken, prb_counts, bin_stall_cycles, frm_stall_cycles);
+        $display("test %s: %0d of %0d stream samples saturated", test_name, lanes_saturated, lanes_checked);
     endtask
 
     // common bring-up: both resets, PRB count, bank 1 loaded and armed, AGC and enables

@@ -71,8 +71,9 @@
 
         watchdog_cycles = 250000;
         bring_up(SHORT_PRBS, ALL_STREAMS, stimulus::halfband());
-        program_agc(1, 700, 300, 9);
-        program_agc(LAST_STREAM, -1024, 0, 10);
+        program_agc(0, 1024, 0, LOW_TARGET);
+        program_agc(1, 700, 300, LOW_TARGET);
+        program_agc(LAST_STREAM, -1024, 0, LOW_TARGET + 1);
         ddc_start(DDC_FIXED, 4);
         start_symbol(PARITY_ANY);
 
@@ -181,8 +182,9 @@
         reg_write(ADDR_PRB_COUNT, 16'(SHORT_PRBS));
         reg_read(ADDR_ERROR);
         load_next_bank(stimulus::halfband());
-        program_agc(1, 800, 200, 9);
-        program_agc(2, 1100, -100, 10);
+        program_agc(0, 1024, 0, LOW_TARGET);
+        program_agc(1, 800, 200, LOW_TARGET);
+        program_agc(2, 1100, -100, LOW_TARGET + 1);
         reg_write(ADDR_STREAM_ENABLE, ALL_STREAMS);
         bin_pause = 1'b0;
 
@@ -242,11 +244,82 @@
         check_status();
     endtask
 
+    // Marks the beat at first_beat with a strobe lead cycles ahead of it, and
+    // reports whether fft_out_sym_start came with that beat's sample exactly
+    // LATENCY cycles later.
+    task automatic strobe_ahead(int lead, int parity, longint first_beat, string what);
+        int errors_before;
+        longint marked;
+
+        errors_before = error_count;
+        strobe_parity = parity;
+        strobe_slot = 0;
+        strobe_lead = lead;
+        strobe_done = 1'b0;
+        strobe_request = 1'b1;
+        while (!strobe_done) begin
+            @(negedge clk);
+        end
+        strobe_done = 1'b0;
+        strobe_lead = 0;
+        marked = marked_beat_cycle;
+        if (first_beat >= 0 && marked != first_beat) begin
+            fail($sformatf("strobe %0d cycles ahead marked the beat at cycle %0d, not %0d", lead, marked, first_beat));
+        end
+        wait_cycle(marked + LATENCY + LATE_LIMIT + 1);
+        if (sym_start_beat_cycle != marked || sym_start_latency != LATENCY) begin
+            fail($sformatf("fft_out_sym_start for the beat at cycle %0d not seen %0d cycles later", marked, LATENCY));
+        end
+        wait_beats(30);
+        $display("strobe %0d cycles ahead of %0s (beat at cycle %0d): fft_out_sym_start on its sample %0d cycles later, samples matched: %0s",
+                 lead, what, marked, sym_start_latency, error_count == errors_before ? "pass" : "FAIL");
+    endtask
+
+    // A core reset acts in the very cycle in which a sample would leave, for
+    // odd leads the sample of a marked beat. The first beat after the reset is
+    // then marked by a strobe in its own cycle or 1, 2 or 3 cycles ahead, with
+    // a bank swap armed.
+    task automatic first_symbol_after_reset(int lead);
+        longint release_cycle;
+        longint first_beat;
+        longint even_beat;
+
+        if (lead % 2 == 1) begin
+            start_symbol();
+            even_beat = marked_beat_cycle;
+        end else begin
+            wait_beats(1);
+            while (next_beat_even) begin
+                wait_beats(1);
+            end
+            even_beat = last_even_cycle;
+        end
+        wait_cycle(even_beat + LATENCY - 2);
+        rst_n = 1'b0;
+        ddc_mode = DDC_OFF;
+        repeat (12) begin
+            @(negedge clk);
+        end
+        rst_n = 1'b1;
+        release_cycle = cycle;
+        wait_cycle(release_cycle + 2);
+        reg_write(ADDR_PRB_COUNT, 16'(SHORT_PRBS));
+        load_next_bank(stimulus::random_set(12000));
+        reg_write(ADDR_STREAM_ENABLE, ALL_STREAMS);
+        @(negedge clk);
+        first_beat = cycle + 6;
+        ddc_spacing = 4;
+        ddc_restart_at(first_beat);
+        ddc_mode = DDC_FIXED;
+        strobe_ahead(lead, PARITY_ANY, first_beat, "the first beat after a core reset");
+    endtask
+
     task automatic test_resets();
         watchdog_cycles = 150000;
         bring_up(SHORT_PRBS, ALL_STREAMS, stimulus::halfband());
-        program_agc(1, 800, 200, 9);
-        program_agc(2, 1100, -100, 10);
+        program_agc(0, 1024, 0, LOW_TARGET);
+        program_agc(1, 800, 200, LOW_TARGET);
+        program_agc(2, 1100, -100, LOW_TARGET + 1);
         framer_mode = FRAMER_RANDOM;
         framer_percent = 70;
         queue_symbols(16, ORDER_NATURAL, SHORT_PRBS, 1'b1);
@@ -269,13 +342,21 @@
 
         ring_reset_in_traffic();
 
+        drain_bins();
+        for (int lead = 0; lead <= 3; lead++) begin
+            first_symbol_after_reset(lead);
+        end
+        ddc_restart_at(cycle + 2);
+        ddc_mode = DDC_AIR_RATE;
+        prime_bins();
+
         queue_symbols(2, ORDER_ASCENDING, SHORT_PRBS, 1'b1);
         while (bin_queue.size() > 0) begin
             run_symbol(40);
         end
         finish_test();
-        if (core_reset_count != 2 || ring_reset_count != 1) begin
-            fail($sformatf("expected 2 core resets and 1 ring reset in traffic, saw %0d and %0d",
+        if (core_reset_count != 6 || ring_reset_count != 1) begin
+            fail($sformatf("expected 6 core resets and 1 ring reset, saw %0d and %0d",
                            core_reset_count, ring_reset_count));
         end
         if (bins_first_cycle_taken < 2 || beats_first_cycle_after_reset < 2) begin
@@ -293,6 +374,9 @@
     task automatic test_swap();
         watchdog_cycles = 100000;
         bring_up(SHORT_PRBS, ALL_STREAMS, stimulus::halfband());
+        for (int s = 0; s < STREAMS; s++) begin
+            program_agc(s, 1024, 0, LOW_TARGET);
+        end
         reg_read(ADDR_BANK_STATUS);
         queue_symbols(3, ORDER_ASCENDING, SHORT_PRBS, 1'b1);
         ddc_start(DDC_AIR_RATE);
@@ -345,8 +429,239 @@
             wait_beats(30);
             reg_read(ADDR_BANK_STATUS);
         end
-        reg_write(ADDR_ERROR, 16'h007f);
+
+        // A swap marked by a strobe in the beat's cycle or up to 3 cycles
+        // ahead, while the slot before it still reads its coefficients. Every
+        // coefficient differs between the banks, so a single one taken from
+        // the wrong bank shows in the samples.
+        for (int lead = 0; lead <= 3; lead++) begin
+            coefficient_set_t set;
+            int bank;
+            bank = front.active_bank ? 0 : 1;
+            set = stimulus::random_set(9000);
+            for (int j = 0; j < 13; j++) begin
+                while (set[j] == front.coef[!bank][j] || set[j] == front.coef[bank][j]) begin
+                    set[j] = 16'(int'($urandom_range(18000)) - 9000);
+                end
+            end
+            load_next_bank(set);
+            strobe_ahead(lead, PARITY_EVEN, -1, "a bank swap");
+            reg_read(ADDR_BANK_STATUS);
+            if (front.active_bank != bank) begin
+                fail($sformatf("bank %0d not active after the swap", bank));
+            end
+        end
+        reg_write(ADDR_ERROR, 16'h00ff);
         finish_test();
+    endtask
+
+    function automatic int leading_one(longint value);
+        for (int b = 62; b >= 0; b--) begin
+            if (value[b]) begin
+                return b;
+            end
+        end
+        return 0;
+    endfunction
+
+    task automatic read_agc_value(int stream, int offset, output logic [15:0] value);
+        reg_read_raw(agc_address(stream, offset), value);
+    endtask
+
+    // Every stream changes its programmed value from (2047, 0) to (0, 2047),
+    // I first and Q second, with a gain law between the two writes. Only the
+    // commit makes the staged values live, and it lands at the next marked beat.
+    task automatic agc_commit_check();
+        int target_old [STREAMS];
+        int target_new [STREAMS];
+        int errors_before;
+        logic [7:0] status;
+        logic [15:0] value;
+        logic [15:0] gain_i;
+        logic [15:0] gain_q;
+
+        // two symbols of one amplitude, so the laws below see a steady power
+        for (int s = 0; s < STREAMS; s++) begin
+            amplitude_at_next_mark(s, 2500 + 400 * s);
+        end
+        run_symbol(40);
+        run_symbol(40);
+        settle();
+
+        // (2047, 0) committed, with a target for a shift of about 10
+        for (int s = 0; s < STREAMS; s++) begin
+            target_old[s] = leading_one(front.power_last[s]) / 2 - 10;
+            target_old[s] = target_old[s] < 0 ? 0 : target_old[s];
+            target_new[s] = target_old[s] + 1;
+            program_agc(s, 2047, 0, target_old[s]);
+            reg_read(agc_address(s, AGC_COMMIT));
+        end
+        run_symbol(40);
+        settle();
+
+        // I first, then a boundary: the law still uses (2047, 0)
+        errors_before = error_count;
+        for (int s = 0; s < STREAMS; s++) begin
+            reg_read(agc_address(s, AGC_COMMIT));
+            reg_write(agc_address(s, AGC_PROG_I), 16'h0000);
+            reg_read(agc_address(s, AGC_PROG_I));
+        end
+        run_symbol(40);
+        settle();
+        for (int s = 0; s < STREAMS; s++) begin
+            check_agc_registers(s);
+            read_agc_value(s, AGC_GAIN_I, gain_i);
+            read_agc_value(s, AGC_GAIN_Q, gain_q);
+            if (gain_i == 16'h0 && gain_q == 16'h0) begin
+                fail($sformatf("stream %0d shows a zero gain after a law between the staged I and Q writes", s));
+            end
+        end
+
+        // Q and the target, then another boundary without a commit
+        for (int s = 0; s < STREAMS; s++) begin
+            reg_write(agc_address(s, AGC_PROG_Q), 16'd2047);
+            reg_write(agc_address(s, AGC_TARGET), 16'(target_new[s]));
+        end
+        run_symbol(40);
+        settle();
+        for (int s = 0; s < STREAMS; s++) begin
+            check_agc_registers(s);
+        end
+        $display("agc staged I written alone, then Q and target, with a gain law after each: live gain kept (2047, 0) and the old target, never zero: %0s",
+                 error_count == errors_before ? "pass" : "FAIL");
+
+        // commit, then refused writes and a second commit while it is pending
+        errors_before = error_count;
+        for (int s = 0; s < STREAMS; s++) begin
+            reg_write(agc_address(s, AGC_COMMIT), 16'h0001);
+            read_agc_value(s, AGC_COMMIT, value);
+            if (value != 16'h0001) begin
+                fail($sformatf("stream %0d AGC_COMMIT reads %h while pending", s, value));
+            end
+            for (int offset = AGC_PROG_I; offset <= AGC_TARGET; offset++) begin
+                reg_access(1'b1, agc_address(s, offset), 16'h0123, status, value);
+                if (status != STATUS_REFUSED) begin
+                    fail($sformatf("stream %0d staged write of %h answered %0d while the commit is pending",
+                                   s, agc_address(s, offset), status));
+                end
+                reg_read(agc_address(s, offset));
+            end
+            reg_write(agc_address(s, AGC_COMMIT), 16'h0001);
+            reg_read(agc_address(s, AGC_COMMIT));
+            check_agc_registers(s);
+        end
+        reg_read_raw(ADDR_ERROR, value);
+        if (!value[ERR_AGC_REFUSED]) begin
+            fail("ERROR.agc_refused not set by staged writes while a commit is pending");
+        end
+        reg_read(ADDR_ERROR);
+        $display("agc commit pending: AGC_COMMIT reads 1, staged writes refused and kept, agc_refused set: %0s",
+                 error_count == errors_before ? "pass" : "FAIL");
+
+        // the commit lands at the next marked beat, with the target
+        errors_before = error_count;
+        start_symbol();
+        settle();
+        for (int s = 0; s < STREAMS; s++) begin
+            check_agc_registers(s);
+            reg_read(agc_address(s, AGC_COMMIT));
+            read_agc_value(s, AGC_GAIN_I, gain_i);
+            read_agc_value(s, AGC_GAIN_Q, gain_q);
+            if (gain_i != 16'h0 || gain_q == 16'h0) begin
+                fail($sformatf("stream %0d gain I %h Q %h after committing (0, 2047)", s, gain_i, gain_q));
+            end
+        end
+
+        // the second commit left nothing pending: a staged write is taken and stays staged
+        for (int s = 0; s < STREAMS; s++) begin
+            reg_write(agc_address(s, AGC_PROG_I), 16'd700);
+            reg_write(agc_address(s, AGC_TARGET), 16'(target_old[s]));
+        end
+        run_symbol(40);
+        settle();
+        for (int s = 0; s < STREAMS; s++) begin
+            check_agc_registers(s);
+            reg_read(agc_address(s, AGC_COMMIT));
+        end
+        reg_write(ADDR_ERROR, 16'h0001 << ERR_AGC_REFUSED);
+        reg_read(ADDR_ERROR);
+        $display("agc commit landed at the next marked beat with the target, and a second commit had no effect: %0s",
+                 error_count == errors_before ? "pass" : "FAIL");
+    endtask
+
+    // the programmed value whose product with magnitude gives gain, or -4096 if none does
+    function automatic int prog_for_gain(int magnitude, int gain);
+        for (int prog = -2048; prog < 2048; prog++) begin
+            if ((magnitude * prog) >>> 12 == gain) begin
+                return prog;
+            end
+        end
+        return -4096;
+    endfunction
+
+    // Every stream's applied gain, I and Q, steps through values that give each
+    // radix-4 digit position every 3-bit window it can have. The input is a
+    // constant (2800, 800) through the centre tap alone, so every filter output
+    // is exactly (1400, 400). A symbol of 1024 beats then has a power just above
+    // 2^30, the gain law takes the largest magnitude (4064), and target 7 gives
+    // shift 8, where no sample saturates and a single wrong digit still moves
+    // the output. The symbols are long enough for the ring accesses between
+    // them, and each lasts exactly 1024 beats, so every law sees that power.
+    localparam int SWEEP_BEATS = 1024;
+    localparam longint SWEEP_POWER = 512 * (1400 * 1400 + 400 * 400);
+
+    task automatic agc_digit_sweep();
+        coefficient_set_t centre;
+        int digit_gains [8] = '{1546, 496, 1341, -109, 838, -923, -1880, -1313};
+        int errors_before;
+        int want_i [STREAMS];
+        int want_q [STREAMS];
+        longint mark_beats;
+
+        centre = stimulus::constant_set(16'h0);
+        centre[12] = 16'd16384;
+        load_next_bank(centre);
+        for (int s = 0; s < STREAMS; s++) begin
+            ddc_constant[s] = {16'd800, 16'd2800};
+        end
+        ddc_pattern = PATTERN_CONSTANT;
+        start_symbol();
+        mark_beats = ddc_beats;
+        for (int k = 0; k < 2; k++) begin
+            wait_beats(mark_beats + SWEEP_BEATS - 1 - ddc_beats);
+            start_symbol();
+            mark_beats = ddc_beats;
+        end
+        settle();
+
+        errors_before = error_count;
+        for (int s = 0; s < STREAMS; s++) begin
+            if (front.power_last[s] != SWEEP_POWER) begin
+                fail($sformatf("digit sweep: stream %0d power %0d, not the planned %0d", s, front.power_last[s],
+                               SWEEP_POWER));
+            end
+        end
+        for (int j = 0; j <= $size(digit_gains); j++) begin
+            for (int s = 0; s < STREAMS; s++) begin
+                want_i[s] = j == $size(digit_gains) ? -2032 : digit_gains[(j + s) % $size(digit_gains)];
+                want_q[s] = j == $size(digit_gains) ? 2031 : digit_gains[(j + s + 3) % $size(digit_gains)];
+                program_agc(s, prog_for_gain(4064, want_i[s]), prog_for_gain(4064, want_q[s]), 7);
+            end
+            wait_beats(mark_beats + SWEEP_BEATS - 1 - ddc_beats);
+            start_symbol();
+            mark_beats = ddc_beats;
+            settle();
+            for (int s = 0; s < STREAMS; s++) begin
+                if (front.gain_i[s] != want_i[s] || front.gain_q[s] != want_q[s] || front.gain_shift[s] != 8) begin
+                    fail($sformatf("digit sweep: stream %0d law gave gain (%0d, %0d) shift %0d, not (%0d, %0d) shift 8",
+                                   s, front.gain_i[s], front.gain_q[s], front.gain_shift[s], want_i[s], want_q[s]));
+                end
+            end
+        end
+        check_status();
+        ddc_pattern = PATTERN_NOISE;
+        $display("agc gain digits: %0d gain pairs per stream at shift 8 without saturation, samples matched: %0s",
+                 $size(digit_gains) + 1, error_count == errors_before ? "pass" : "FAIL");
     endtask
 
     // gain law at symbol boundaries, most of them in an 8-cycle slot
@@ -360,7 +675,7 @@
         int prog_q [4] = '{0, -300, 500, -2048};
         int target [4] = '{10, 8, 9, 6};
 
-        watchdog_cycles = 120000;
+        watchdog_cycles = 260000;
         bring_up(SHORT_PRBS, ALL_STREAMS, stimulus::halfband());
         for (int s = 0; s < STREAMS; s++) begin
             program_agc(s, prog_i[s % 4], prog_q[s % 4], target[s % 4]);
@@ -405,17 +720,25 @@
             end
         end
 
-        // random programmed gains and targets, so the gain multipliers see every digit pattern
-        for (int k = 0; k < 16; k++) begin
+        agc_commit_check();
+
+        // Random programmed gains and targets, so the gain multipliers see every
+        // digit pattern. The amplitude changes every other symbol, and in the
+        // symbol after a change a low target keeps most samples below saturation,
+        // where a wrong gain digit shows.
+        for (int k = 0; k < 24; k++) begin
             for (int s = 0; s < STREAMS; s++) begin
                 program_agc(s, int'($urandom_range(4095)) - 2048, int'($urandom_range(4095)) - 2048,
-                            int'($urandom_range(14, 4)));
-                amplitude_at_next_mark(s, int'($urandom_range(12000, 100)));
+                            k % 2 == 1 ? int'($urandom_range(6, 0)) : int'($urandom_range(14, 4)));
+                if (k % 2 == 0) begin
+                    amplitude_at_next_mark(s, int'($urandom_range(12000, 100)));
+                end
             end
             run_symbol(24);
         end
         settle();
         check_status();
+        agc_digit_sweep();
         finish_test();
     endtask
 
@@ -425,7 +748,10 @@
 
         watchdog_cycles = 120000;
         bring_up(SHORT_PRBS, ALL_STREAMS & ~(16'd1 << LAST_STREAM), stimulus::halfband());
-        program_agc(LAST_STREAM, 800, 0, 9);
+        for (int s = 0; s < LAST_STREAM; s++) begin
+            program_agc(s, 1024, 0, LOW_TARGET);
+        end
+        program_agc(LAST_STREAM, 800, 0, LOW_TARGET);
         queue_symbols(4, ORDER_ASCENDING, SHORT_PRBS, 1'b1);
         ddc_start(DDC_AIR_RATE);
         start_symbol(PARITY_ANY);
@@ -442,15 +768,20 @@
         settle();
         check_status();
 
-        // stream 0 idle for two symbols keeps its delay lines and gain
+        // Stream 0 idle for two symbols keeps its delay lines and gain. A
+        // commit made while it is idle still lands at the next marked beat.
         reg_write(ADDR_STREAM_ENABLE, ALL_STREAMS & ~16'd1);
         run_symbol(40);
+        program_agc(0, 1300, -400, 6);
+        reg_read(agc_address(0, AGC_COMMIT));
         for (int s = 0; s < STREAMS; s++) begin
             amplitude_at_next_mark(s, s == 0 ? 200 : 5000);
         end
         run_symbol(40);
         settle();
         check_agc_registers(0);
+        reg_read(agc_address(0, AGC_COMMIT));
+        reg_write(agc_address(0, AGC_PROG_I), 16'd900);
         reg_write(ADDR_STREAM_ENABLE, ALL_STREAMS);
         run_symbol(40);
         run_symbol(40);
@@ -580,11 +911,60 @@
         plan.add_symbol(s, plan.next_symbol(s), ORDER_ASCENDING, SHORT_PRBS);
     endfunction
 
+    // With N = 273 a PRB p of 256 or more shares slot p - 256. When PRB k
+    // below 16 is lost, PRB 256 + k finds its slot free and a later PRB finds
+    // its slot held by PRB p - 256 of the same symbol, which only the same-slot
+    // rule resolves. Without it the bin port stays low and every stream hangs.
+    task automatic lost_low_prb(int order, int lost, int stream = 0);
+        longint sent_before [STREAMS];
+        logic [15:0] error_value;
+        int errors_before;
+        int symbol;
+
+        errors_before = error_count;
+        for (int s = 0; s < STREAMS; s++) begin
+            sent_before[s] = frm_prbs[s];
+        end
+        for (int s = 0; s < STREAMS; s++) begin
+            if (s == stream) begin
+                symbol = plan.next_symbol(s);
+                plan.add_symbol(s, symbol, order, FULL_PRBS, lost);
+            end else begin
+                plan.add_symbol(s, plan.next_symbol(s), order, FULL_PRBS);
+            end
+        end
+        take_plan(1'b1);
+        while (bin_queue.size() > 0) begin
+            run_symbol(40);
+        end
+        drain_bins();
+
+        for (int s = 0; s < STREAMS; s++) begin
+            if (frm_prbs[s] - sent_before[s] != FULL_PRBS - (s == stream ? 1 : 0)) begin
+                fail($sformatf("stream %0d sent %0d PRBs with PRB %0d lost on stream %0d, not %0d", s,
+                               frm_prbs[s] - sent_before[s], lost, stream, FULL_PRBS - (s == stream ? 1 : 0)));
+            end
+        end
+        reg_read_raw(ADDR_ERROR, error_value);
+        if (!error_value[ERR_PRB_SKIPPED]) begin
+            fail($sformatf("ERROR.prb_skipped not set after PRB %0d was lost", lost));
+        end
+        reg_read(ADDR_ERROR);
+        reg_write(ADDR_ERROR, 16'h0001 << ERR_PRB_SKIPPED);
+        $display("lost PRB %0d of symbol %0d on stream %0d, %0s order, N = %0d: all streams went on, %0d PRBs left in order, prb_skipped set: %0s",
+                 lost, symbol, stream, order == ORDER_NATURAL ? "natural" : "ascending", FULL_PRBS,
+                 frm_prbs[stream] - sent_before[stream], error_count == errors_before ? "pass" : "FAIL");
+    endtask
+
     task automatic test_prb_errors();
         longint sent_before [STREAMS];
+        int lost_low [5] = '{0, 1, 7, 14, 15};
 
-        watchdog_cycles = 150000;
+        watchdog_cycles = 400000;
         bring_up(SHORT_PRBS, ALL_STREAMS, stimulus::halfband());
+        for (int s = 0; s < STREAMS; s++) begin
+            program_agc(s, 1024, 0, LOW_TARGET);
+        end
         framer_mode = FRAMER_RANDOM;
         framer_percent = 80;
         bin_gap_percent = 15;
@@ -617,24 +997,32 @@
         while (bin_queue.size() > 0) begin
             run_symbol(40);
         end
-        finish_test();
+        drain_bins();
         for (int s = 0; s < STREAMS; s++) begin
             if (frm_prbs[s] - sent_before[s] != 2 * SHORT_PRBS) begin
                 fail($sformatf("stream %0d sent %0d PRBs after the errors, not %0d", s,
                                frm_prbs[s] - sent_before[s], 2 * SHORT_PRBS));
             end
         end
+
+        // one PRB lost below 16 with the full count, in both orders
+        reg_write(ADDR_PRB_COUNT, 16'(FULL_PRBS));
+        foreach (lost_low[i]) begin
+            lost_low_prb(ORDER_ASCENDING, lost_low[i]);
+        end
+        foreach (lost_low[i]) begin
+            lost_low_prb(ORDER_NATURAL, lost_low[i]);
+        end
+
+        // Every other queue too, in ascending order, where PRBs 3 to 255 wait
+        // in their slots while PRB 2 is missing.
+        for (int s = 1; s < STREAMS; s++) begin
+            lost_low_prb(ORDER_ASCENDING, 2, s);
+        end
+        finish_test();
     endtask
 
     // rounding ties, saturation, early beats, AGC shifts 0 and 15, compressor corners
-    function automatic int leading_one(longint value);
-        for (int b = 62; b >= 0; b--) begin
-            if (value[b]) begin
-                return b;
-            end
-        end
-        return 0;
-    endfunction
 
     task automatic test_corners();
         coefficient_set_t centre;
@@ -750,6 +1138,7 @@
             reg_read(agc_address(s, AGC_PROG_I));
             reg_read(agc_address(s, AGC_PROG_Q));
             reg_read(agc_address(s, AGC_TARGET));
+            reg_read(agc_address(s, AGC_COMMIT));
             check_agc_registers(s);
         end
 
@@ -763,7 +1152,9 @@
             reg_write(agc_address(s, AGC_PROG_I), 16'hf800 | 16'(s));
             reg_write(agc_address(s, AGC_PROG_Q), 16'h07ff - 16'(s));
             reg_write(agc_address(s, AGC_TARGET), 16'hffe0 | 16'(7 + s));
+            reg_write(agc_address(s, AGC_COMMIT), 16'hfffe);
             reg_read(agc_address(s, AGC_PROG_I));
+            reg_read(agc_address(s, AGC_COMMIT));
         end
         reg_write(ADDR_COEF1 + 16'd12, 16'h8001);
         reg_write(ADDR_COEF1 + 16'd0, 16'h7ffe);
@@ -780,7 +1171,7 @@
 
         // unmapped addresses
         unmapped = '{16'h0002, 16'h00ff, 16'h0106, 16'h01ff, 16'h020d, 16'h020f, 16'h021d, 16'h0220,
-                     16'h0303, 16'h0307, 16'h030b, 16'h030f, agc_address(STREAMS, AGC_PROG_I),
+                     16'h0307, 16'h030b, 16'h030f, agc_address(STREAMS, AGC_PROG_I),
                      agc_address(STREAMS, AGC_GAIN_SHIFT), 16'h0400, 16'h8104, 16'hffff};
         foreach (unmapped[i]) begin
             reg_read(unmapped[i]);
@@ -831,6 +1222,13 @@
         reg_write(ADDR_RING_ERROR, 16'h0002);
         reg_read(ADDR_RING_ERROR);
 
+        // A commit with no marked beat stays pending, and staged writes are
+        // refused, until a core reset clears it with the staged values.
+        reg_write(agc_address(1, AGC_COMMIT), 16'h0001);
+        reg_read(agc_address(1, AGC_COMMIT));
+        reg_write(agc_address(1, AGC_PROG_Q), 16'h0321);
+        reg_read(agc_address(1, AGC_PROG_Q));
+
         // during a core reset only the node's own registers answer
         @(negedge clk);
         rst_n = 1'b0;
@@ -851,6 +1249,8 @@
             @(negedge ring_clk);
         end
         reg_read(agc_address(1, AGC_TARGET));
+        reg_read(agc_address(1, AGC_COMMIT));
+        reg_read(agc_address(1, AGC_PROG_I));
         reg_read(ADDR_COEF1 + 16'd2);
         reg_read(ADDR_STREAM_ENABLE);
         reg_read(ADDR_PRB_COUNT);
@@ -859,6 +1259,9 @@
         prime_bins();
         reg_write(ADDR_PRB_COUNT, 16'(SHORT_PRBS));
         load_next_bank(stimulus::halfband());
+        for (int s = 0; s < STREAMS; s++) begin
+            program_agc(s, 1024, 0, LOW_TARGET);
+        end
         reg_write(ADDR_STREAM_ENABLE, ALL_STREAMS);
         queue_symbols(2, ORDER_NATURAL, SHORT_PRBS, 1'b1);
         ddc_start(DDC_AIR_RATE);
