@@ -7,7 +7,7 @@ export PLATFORM = asap7
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # sources
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
 export SDC_FILE = $(PROJECT_DIR)/flow/constraints/uplink_dfe.sdc
 export SYNTH_HDL_FRONTEND = slang
 

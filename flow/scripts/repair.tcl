@@ -1,4 +1,4 @@
-# Electrical repair at placement: port buffers, balanced fanout trees, then slew, capacitance and fanout
+# Repair at placement: port buffers, balanced fanout trees, slew, capacitance and fanout, then setup
 source [file join [file dirname [info script]] stage.tcl]
 open_stage 3_2_clone
 
@@ -57,6 +57,10 @@ puts "fanout trees: $tree_buffers buffers on [llength $wide_nets] nets above $ma
 
 estimate_parasitics -placement
 repair_design
+
+# Setup repair from placed timing, so that the placement is judged on what the cells can do. It
+# mostly swaps threshold voltages, so the report after detailed placement counts the SLVT share.
+repair_timing -setup -repair_tns 100
 
 global_connect
 save_stage 3_3_repair

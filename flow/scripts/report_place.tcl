@@ -39,6 +39,27 @@ puts $channel [format "setup TNS          %8.1f ps" [sta::time_sta_ui [sta::tota
 puts $channel [format "worst hold slack   %8.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $channel "failing setup endpoints: $failing"
 
+# cells by threshold voltage, SRAMs and physical cells left out
+set counts [dict create L 0 R 0 SL 0]
+set cells 0
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+        dict incr counts $vt
+    }
+}
+puts $channel [format "standard cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells \
+    [dict get $counts L] [dict get $counts R] [dict get $counts SL] \
+    [expr {100.0 * [dict get $counts SL] / $cells}]]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+puts $channel [format "standard cell area %.0f um2" [expr {$cell_area / ($dbu * $dbu)}]]
+
 # worst paths by start and end group
 puts $channel "\nworst setup path of each start and end group (the 40 worst groups)"
 puts $channel [format "%9s  %-60s  %s" slack start end]
@@ -50,7 +71,11 @@ foreach key $shown {
 # worst slack by unit of the endpoint
 set unit_worst [dict create]
 dict for {key value} $worst {
-    set unit [lindex [split [lindex $key 1] .] 0]
+    set parts [split [lindex $key 1] .]
+    set unit [lindex $parts 0]
+    if {[string match g_* $unit]} {
+        set unit [join [lrange $parts 0 1] .]
+    }
     if {![dict exists $unit_worst $unit]} {
         dict set unit_worst $unit [lindex $value 0]
     }
