@@ -2,10 +2,13 @@ Runs
 ====
 
 One row per run that reached a stage. Slack is at the SS corner in ps, area in
-um2 (cells without macros), overflow in global-route edges.
+um2 (cells without macros, at synthesis where the run gives no other figure),
+overflow in global-route edges. r01 ran at four streams, every later run at three.
 
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================
 run    commit                      stage            WNS     TNS       hold    overflow  DRC    area      record
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================
 r01    a00b39e + front and ring    synthesis        \-      \-        \-      \-        \-     17,444    r01_trial_synthesis.rst
+r02    8e9fc96                     detailed place   -494    -689,450  26.5    \-        \-     13,556    r02_first_placement.rst
+r03    5047260                     detailed place   +3.2    0         21.8    \-        \-     14,288    r03_placement_setup_repair.rst
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================
