@@ -23,7 +23,7 @@ and the bench run (``+test=...``) or flow run that covers it.
        multiply in cycle 21, two cycles before a 7-cycle gain law is done, so
        that sample is scaled with the old gain.
      - serious
-     - The window is 5 cycles (16 to 20). Target and calibration are folded
+     - The window is 5 cycles (17 to 21 with the port registers of R15). Target and calibration are folded
        into one programmed complex value, and each carrier has its own gain
        unit.
      - ``+test=agc``
@@ -75,10 +75,12 @@ and the bench run (``+test=...``) or flow run that covers it.
      - A central phase counter and its per-stream clone each cost a cycle and
        push the latency from 17 to 19.
      - moderate
-     - Each stream loads its own valid, parity and phase registers from the DDC
-       port in cycle 0, and the coefficient copies load in cycle 1.
-     - ``+test=workload`` (latency and spread), placement run (cycle-0 paths
-       from ``ddc_valid`` and ``sym_strobe``)
+     - Each stream loads its own valid, parity and phase registers straight
+       from the beat decision, and the coefficient copies load one cycle later.
+       Since R15 the decision is made from port registers in cycle 1, so the
+       latency is 18.
+     - ``+test=workload`` (latency and spread), run r03 (paths from the port
+       registers of ``ddc_valid`` and ``sym_strobe``)
    * - R8
      - Writes made after a swap is armed still land in the armed bank until the
        boundary, up to 35.7 us later. The bank goes live half old and half
@@ -121,6 +123,57 @@ and the bench run (``+test=...``) or flow run that covers it.
        strap pitch over the columns leaves room for the read-side crossing.
      - placement run (utilization, outline), routed run (M6 use over the
        columns)
+
+A second review of the plan, again by reading it against the requirements, found
+three more cases. Each was turned into a directed test or a timing check and run
+on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - Stream 0 loses PRB 0 of an ascending symbol. PRBs 1 to 255 take slots 1
+       to 255 and PRB 256 takes slot 0, so PRB 257 finds PRB 1 unread in slot 1
+       and the shared return port is held off for good. In natural order the
+       same loss stops the port at PRB 1. A loss above PRB 15 does not show it.
+     - serious
+     - Already handled. A PRB that finds an unread PRB of its own symbol in its
+       slot proves that the missing PRBs below the lower of the two will not
+       come, so the read side skips them and sets ``ERROR.prb_skipped``. The
+       reorder-queue protocol model shows the port stuck without this rule.
+     - ``+test=prb_errors`` (PRB 0, 1, 7, 14 or 15 lost, both orders, all
+       three queues), protocol model runs ``queue-*-skip``
+   * - R14
+     - The 12-bit I, 12-bit Q and the target exponent of a carrier are written
+       one at a time over the ring. Changing the phase from (2047, 0) to
+       (0, 2047), I first, leaves (0, 0) live until Q is written, and a gain law
+       in that gap zeroes the next symbol. A single write can also land inside
+       the law and mix an old exponent with a new mantissa.
+     - serious
+     - Fixed. The three values are staged, and a write to ``AGC_COMMIT`` copies
+       them together when the gain law of the next marked beat starts. Staged
+       writes and a second commit are refused while the commit is pending.
+     - ``+test=agc`` (split update with a law between the writes, commit,
+       refusals), ``+test=enable``, ``+test=ring``
+   * - R15
+     - A strobe in the same cycle as the beat it marks arrives with 550 ps of
+       the cycle used outside, which leaves about 420 ps to reach parity
+       registers up to 200 um away. A first symbol after reset can start on the
+       wrong beat and a bank swap can miss its first coefficient phase.
+     - serious
+     - Fixed. ``ddc_valid``, ``ddc_data`` and ``sym_strobe`` are registered at
+       their ports, and the beat decision is made from those registers in the
+       next cycle. The latency becomes a constant 18 cycles, inside the limit
+       of 20.
+     - ``+test=resets`` and ``+test=swap`` (strobe 0 to 3 cycles ahead of its
+       beat), run r03 (``sym_strobe`` to its port register +286 ps at
+       placement)
 
 Three points came up that are not faults but need care in the design:
 
