@@ -1,15 +1,16 @@
 Guanabana-DFE integration notes
 ===============================
 
-``uplink_dfe`` is one flat hard block, instantiated once, with eight SRAM macros
+``uplink_dfe`` is one flat hard block, instantiated once, with six SRAM macros
 inside. It takes DDC samples on the west edge, sends filtered samples north to the
 FFT, takes the bins back on the north edge and sends compressed PRBs east to the
 framer. Its ports, registers and behaviour are given in the interface
 specification, and its floorplan, clocking and budgets are derived in the
 specification.
 
-The core is planned at about 210 by 180 um. The outline is fixed at RTL freeze
-from the first synthesis, and until then every size and power figure below is a
+In the first placement (r02) the core was 217.026 by 180.900 um inside a die of
+221.346 by 185.220 um. The flow sizes the core from each synthesis, so the outline
+can still move until it is fixed at RTL freeze, and every power figure below is a
 budget or an estimate, not a measurement.
 
 Views
@@ -125,8 +126,8 @@ its vias onto these straps. Signals use M2 to M7.
 Static IR drop inside the block is held to 3% per rail, 21 mV at the typical 0.7
 V, measured from the M7 pins with 2 mW added for each SRAM on top of its own view.
 The chip grid's drop down to those pins comes on top of the block's 3%, so the
-chip must budget it as its own share. For the IR check the eight SRAMs count about
-17 mW together, 16 mW of it the assumed 2 mW each, and the rest an estimate from
+chip must budget it as its own share. For the IR check the six SRAMs count about
+13 mW together, 12 mW of it the assumed 2 mW each, and the rest an estimate from
 the typical view with gated clocks. The block's total power comes from the
 workload on the final netlist and has not been measured yet.
 
@@ -153,7 +154,8 @@ from placement and are not known yet.
 Macros
 ------
 
-The block contains eight ``fakeram_256x128`` SRAMs (256 words of 128 bits), two
-per stream, placed in R0 in four columns on the east side. Their Liberty view is
-typical only (0.7 V, 25 C), and their timing and power figures are estimates at
-every corner. No other macro or hard IP is used.
+The block contains six ``fakeram_256x128`` SRAMs (256 words of 128 bits), two
+per stream, stacked in three columns on the east side and placed in R0 with their
+pins facing west. Their Liberty view is typical only (0.7 V, 25 C), and their
+timing and power figures are estimates at every corner. No other macro or hard IP
+is used.

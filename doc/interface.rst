@@ -2,7 +2,7 @@ Guanabana-DFE interface
 =======================
 
 This document specifies what is seen at every port and register of ``uplink_dfe``,
-closely enough to verify the block from it. ``STREAMS`` is the stream count (4 in
+closely enough to verify the block from it. ``STREAMS`` is the stream count (3 in
 this build). Stream *s* and carrier *s* are the same number. All signals are
 active high unless their name ends in ``_n``. Numbers in brackets are bit ranges,
 and sample components are two's complement.

@@ -12,11 +12,12 @@ Splits, and O-RAN Fronthaul Specifications, section 2, Split Option 7-2x), and t
 PRB sections it produces carry the compression header of O-RAN Fronthaul
 Specifications, section 3.2, C/U-Plane.
 
-The stream count ``STREAMS`` sizes the block. It is 4 in this build and may be set
-from 3 to 5 once, from the first synthesis, to come nearest 50,000 cells. Bus
-widths, the macro count and the throughput figures scale with it. A carrier in
-this block is one stream's channel, and carrier *s* and stream *s* are the same
-number.
+The stream count ``STREAMS`` sizes the block. It is 3 in this build, the count
+from 3 to 5 that comes nearest 50,000 cells. The trial synthesis (r01) gave
+136,564 cells at four streams, and the first run at three streams (r02) gave
+107,549. Bus widths, the macro count and the throughput figures scale with it. A
+carrier in this block is one stream's channel, and carrier *s* and stream *s* are
+the same number.
 
 Every port, register and arithmetic rule is given in the interface specification,
 which the model and the testbench follow.
@@ -44,15 +45,15 @@ same after every reset.
 On the return side, a 100 MHz carrier at 30 kHz spacing has 273 PRBs per symbol,
 and a normal-CP symbol is 4384 samples at 122.88 Msps, or 35,677 cycles. One
 stream must therefore send a PRB every 35,677 / 273 = 130.7 cycles, or one every
-32.7 cycles across four streams. Rounding to 33 cycles would fall 1% behind the
+43.6 cycles across three streams. Rounding to 44 cycles would fall 1% behind the
 air interface, and we hold the design to 130.7 cycles per stream at any stream
 count. The ports have ample room for this:
 
 =====================  ================================  ==========================
-resource               load per symbol, four streams     share of 35,677 cycles
+resource               load per symbol, three streams    share of 35,677 cycles
 =====================  ================================  ==========================
-bin return port        4 x 273 x 12 = 13,104 bins        37%
-framer port            4 x 273 x 2 = 2,184 beats         6%
+bin return port        3 x 273 x 12 = 9,828 bins         28%
+framer port            3 x 273 x 2 = 1,638 beats         5%
 =====================  ================================  ==========================
 
 Units
@@ -112,8 +113,8 @@ setup slacks within 150 ps of one another. With the latency fixed, a stage that
 falls behind cannot be split later, and the spread shows from the first synthesis
 whether the cuts between stages sit in the right places.
 
-A strobe can come in the same cycle as the beat it marks, and it enters at the south
-centre with 550 ps of that cycle used outside. That leaves too little to reach
+A strobe can come in the same cycle as the beat it marks, and it enters on the south
+edge with 550 ps of that cycle used outside. That leaves too little to reach
 parity registers up to 200 um away, so ``ddc_valid``, ``ddc_data`` and
 ``sym_strobe`` are all registered at their ports in cycle 0. In cycle 1
 ``slot_ctrl`` decides from these registers whether the beat is taken, even and
@@ -149,7 +150,7 @@ coefficient, and the centre tap takes the oldest odd sample.
 
 That gives 13 products per component and output. Each component has two
 multipliers, which take 7 phases (14 product slots, one of them idle). A stream
-therefore has 4 multipliers and the block 16 at four streams. The 7 phases use
+therefore has 4 multipliers and the block 12 at three streams. The 7 phases use
 cycles 2 to 8 after the even beat, and the shortest slot has 8 cycles, which leaves
 one spare. Each multiplier has its own 40-bit accumulator. The two partial sums are
 added, rounded half to even and saturated to 16 bits.
@@ -163,8 +164,8 @@ All streams run in lockstep, with the same slot phase and the same selected
 coefficients. The coefficient for a phase is needed at the multiplier in the cycle
 after the phase, and during the phase each stream registers its own copy of it from
 the central bank, as Booth digits. These copies are the first clones, and the
-broadcast wires from the bank (up to about 140 um of route, see the floorplan) get a
-whole cycle.
+broadcast wires from the bank (about 110 um of route in r02, see the floorplan) get
+a whole cycle.
 
 Each component's phase copy still drives up to 64 tap selects, and ``coef_bank``
 keeps its bank select in one copy for each coefficient. The specification
@@ -310,7 +311,7 @@ reset each stream drops bins until a new symbol begins.
 The framer serves the streams round-robin, two beats per PRB, with carrier, symbol
 and PRB on both beats. A skid register behind each output register takes the beat
 in flight when the framer stalls. ``frm_ready`` then only drives the output
-enables, and the queues see registered handshakes. At 6% of its port it is never the bottleneck, and a framer
+enables, and the queues see registered handshakes. At 5% of its port it is never the bottleneck, and a framer
 stall reaches the bin port only once the queues are full.
 
 Register ring
@@ -376,86 +377,110 @@ Macros
 ~~~~~~
 
 The kit's ``fakeram_256x128`` is 16.72 um wide and 84.0 um tall in its LEF, or
-1404.5 um2. Eight of them take 11,236 um2. All 267 signal pins are on the west
+1404.5 um2. Six of them take 8,427 um2. All 267 signal pins are on the west
 edge on M4, and the macro blocks M1 to M4 over its whole area. Its supply pins are
 horizontal M4 rails across its width, every 0.384 um, alternating VDD and VSS.
 
 Cell area and core size
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Until the first synthesis, the cell area is estimated from the library's cell
-areas:
+The floorplan step sizes the core from the synthesized area of each run. In r02
+that area was:
 
-=============================================  ============
-part                                           area (um2)
-=============================================  ============
-13,000 flops after scan, SDFH at 0.3645 um2    4,740
-48 multipliers and squarers, 60 um2 each       3,000
-tap-select muxes, adders, control, buffers     2,300
-total cells                                    10,000
-eight SRAMs                                    11,236
-=============================================  ============
-
-The multipliers are the 16 of the filter, 16 for the complex gain, 8 squarers for
-the symbol power and 8 in the gain law. A 17 by 16 array needs about 270 full
-adders at 0.204 um2, which with its partial products and final adder comes to
-about 60 um2 on average over the four sizes.
+====================================================  ============
+part                                                  area (um2)
+====================================================  ============
+standard cells (107,549 cells, 14,663 of them flops)  13,556
+six SRAMs, by their LEF outlines                      8,427
+total                                                 21,983
+====================================================  ============
 
 At the specification's 56% utilization (cells and macros over the core) the core
-needs 21,236 / 0.56 = 37,900 um2. Two SRAMs stacked make a column 168 um tall, and
-a 12 um margin above the columns holds the FFT output registers and the
-compressor, which makes the core 180 um tall. The width is then 37,900 / 180 = 210
-um, and 210 by 180 um (37,800 um2, 56.2%) has an aspect of 1.17, inside the
-specification's 1:1 to 1.4:1. The sizes are rounded to the 0.27 um row and the
-0.054 um site.
+needs 21,983 / 0.56 = 39,255 um2, which at the flow's aspect of 1.2 is
+sqrt(39,255 / 1.2) = 180.87 um tall. The core must also hold a column of two SRAMs
+(168 um), its 1.08 um keep-out and at least 10.8 um of rows above it, 179.88 um in
+all, and the larger of the two heights is used. The height is rounded up to an
+even number of 0.27 um rows, 180.900 um (670 rows), and the width of 39,255 /
+180.9 = 217.0 um up to the 0.054 um site, 217.026 um (4,019 sites). This core of
+39,260 um2 has an aspect of 1.20, inside the specification's 1:1 to 1.4:1, and a
+utilization of 55.99%. The die adds a margin of 2.16 um on each side, which makes
+it 221.346 by 185.220 um.
+
+Note that this utilization is taken before scan insertion. Scan replaces each of
+the 14,663 flops of 0.2916 um2 with an SDFH of 0.3645 um2, about 1,070 um2 more,
+and the 1,630 register clones that placement adds for the 616 nets above 24 loads
+(r02) take about 590 um2. Placement therefore starts near 60%, before any repair
+buffers.
 
 Regions
 ~~~~~~~
 
-Coordinates are in um from the south-west corner of the core.
+Coordinates are in um from the south-west corner of the core, at the r02 sizes.
 
-====================  ===============  ===============  ==========================================
-region                x                y                contents
-====================  ===============  ===============  ==========================================
-stream band *s*       0 to 100         42s to 42s + 42  delay lines west, multipliers in the
-                                                        middle, AGC east
-FFT output row        0 to 100         168 to 180       ``fft_out`` registers under the sample pins
-slot control          about 90 to 100  about 75 to 95   ``slot_ctrl`` and ``coef_bank``
-channel *s*           100 + 26.72s,    0 to 168         queue logic, SRAM input registers and
-                      10 wide                           bypass buffer of stream *s*
-SRAM column *s*       110 + 26.72s,    0 to 168         word 0 SRAM south, word 1 SRAM north,
-                      16.72 wide                        both in R0
-compressor            100 to 207       168 to 180       ``bfp_compress`` under the bin pins
-east strip            207 to 210       0 to 180         ``framer_out`` registers, port buffers
-south centre          about 90 to 110  0 to 10          ring node, crossings, reset and strobe
-                                                        distribution, clock entry
-====================  ===============  ===============  ==========================================
+================  ==========================  ===============  ========================================
+region            x                           y                contents
+================  ==========================  ===============  ========================================
+west part         0 to 123.6                  0 to 180.9       filters, AGCs, ``slot_ctrl``,
+                                                               ``coef_bank``, ``fft_out``, ring node
+                                                               and register file
+channel *s*       10.8 wide, west of column   0 to 169.1       queue logic of stream *s*
+                  *s*
+SRAM column *s*   134.41 + 27.54s,            0 to 168.0       word 0 SRAM south, word 1 SRAM north,
+                  16.72 wide                                   both in R0
+north rows        123.6 to 217.0              169.1 to 180.9   compressor, read-side buffers
+east strip        207.3 to 217.0              0 to 180.9       ``framer_out`` registers, port buffers
+================  ==========================  ===============  ========================================
 
-The four bands are 168 / 4 = 42 um tall and line up with the quarters of the SRAM
-columns, and stream 0 is in the south. Each band has its DDC pins on the west edge
-at its own height. The east part is 4 x (10 + 16.72) = 106.9 um wide, which with
-the 3 um strip leaves 100 um for the bands.
+The floorplan step builds the columns from the east. It keeps 10.8 um along the
+east edge for the strip, puts the east edge of column 2 there, and places each
+further column 10.8 um west of the one before, with every origin rounded down to
+the 0.054 um site. Stream 0 takes the westmost column, next to the west part. The
+SRAMs stand on the south edge of the core, which lies on an M4 track, so every pin
+on their west edges is on a track. Each column has a keep-out of 1.08 um on its
+west, east and north sides, with no rows and no tap cells. That leaves 8.66 um of
+rows in channels 1 and 2, 9.74 um in the east strip and 11.82 um in the north rows,
+while channel 0 is open to the west part.
 
-The SRAMs are placed in R0 so that all their pins face west, into a channel of
-about 10 um that holds the stream's queue logic. At about 1,000 flops and some
-control, that logic needs roughly 600 um2 of the channel's 1,680 um2, which leaves
-room for the macro keep-out and the pin access to 267 pins per SRAM.
+The flow sets no regions for the logic, and the placer puts it near its pins and
+macros. In r02 the filters settled roughly in bands in stream order from the
+south, the three AGCs lay side by side along the north of the west part under the
+FFT sample pins, and the compressor spread over the east end of the west part and
+channel 0.
 
-The framer's output registers and port buffers sit in a strip of rows along the
-east edge, because M1 to M4 cannot cross the SRAMs. Its 146 output registers,
-their skid copies and the port buffers need about 120 um2 of the strip's 540 um2.
+The SRAMs are placed in R0 so that all their pins face west, into the channel that
+holds the stream's queue logic. Channels 1 and 2 have 8.66 x 169.1 = 1,464 um2 of
+rows each. The unit synthesis of r01 put a queue at about 7,600 cells, roughly
+1,000 um2 after scan at the block's mean cell size. That is about two thirds of the
+channel, more than the 56% of the core, and in r02 part of each queue spread out of
+its channel into the north rows and westward.
+
+The framer's output registers and port buffers sit in the east strip, because M1
+to M4 cannot cross the SRAMs. In r02 the framer's 321 flops took about 120 um2 of
+the strip's 1,760 um2.
 
 Pins
 ~~~~
 
-======  =========================================================  ======  ===================
-edge    interfaces                                                 pins    mean pin spacing
-======  =========================================================  ======  ===================
-west    DDC                                                        129     1.4 um over 180 um
-north   FFT samples (west half), bin return (east half)            183     1.1 um over 210 um
-east    framer                                                     147     1.2 um over 180 um
-south   clocks, resets, register ring, symbol strobe, scan         56      3.8 um over 210 um
-======  =========================================================  ======  ===================
+The pin step spreads each group evenly in bit order, on tracks of M4 on the west
+and east edges and of M5 on the north and south edges.
+
+======  ===================================  ====  ====================  =======
+edge    interface                            pins  span along edge (um)  spacing
+======  ===================================  ====  ====================  =======
+west    DDC of stream *s*                    32    60.3s + 15.1 to       0.94 um
+                                                   60.3s + 45.2
+west    ``ddc_valid``                        1     at 90.5               \-
+north   FFT samples                          98    5.0 to 98.6           0.96 um
+north   bin return                           53    103.6 to 143.6        0.75 um
+east    framer                               147   2.0 to 178.9          1.20 um
+south   scan, resets, strobe, clocks, ring   56    31.8 to 91.8          1.07 um
+======  ===================================  ====  ====================  =======
+
+Each stream's DDC pins take the middle half of its third of the west edge. The bin
+return is centred 10.8 um west of column 0, at the east end of the west part, and
+the south group sits under the middle of the west part. Its order from the west is
+``scan_in``, ``scan_en``, ``rst_n``, ``sym_strobe``, ``clk``, ``ring_clk``, the
+ring reset and ring ports, and ``scan_out``.
 
 Tracks over the SRAM columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,33 +488,33 @@ Tracks over the SRAM columns
 Over the SRAMs only M5 and above are free, and M6 is the only horizontal layer
 between their M4 blockage and M8, which the chip grid keeps. Every read-side wire
 from a channel to the east strip therefore crosses the columns on M6. A stream
-sends its 224-bit payload with symbol, PRB, valid and ready, 239 wires, so the
-eastmost column carries 4 x 239 = 956 wires, and the column west of it carries 717
-plus the compressor's bus of about 240 to the last channel.
+sends its 224-bit payload with symbol, PRB, valid and ready, 239 wires, so column
+2 carries 3 x 239 = 717 wires. Column 1 carries 478 plus the compressor's bus of
+about 240 to channel 2, about 720 in all.
 
 The technology LEF of the PDK sets the M6 pitch to 0.064 um, which gives a 168 um
-column 168 / 0.064 = 2,625 M6 tracks. A pair of 0.288 um supply straps with its
-spacing blocks about 12 tracks. At the 5.4 um strap pitch of the stock ASAP7 grid
-the straps take about 370 tracks and leave about 2,250, of which the crossing uses
-43%. We want the crossing to stay under 60% of the free tracks, which rules out
-any M6 strap pitch over the columns finer than about 2 um.
+column 168 / 0.064 = 2,625 M6 tracks. The block's M6 straps are 0.288 um wide, and
+a VDD and VSS pair with its spacing blocks about 12 tracks. At the 5.4 um pitch of
+the pairs the straps take about 370 tracks and leave about 2,250, of which the
+crossing uses 32%. We want the crossing to stay under 60% of the free tracks, which
+rules out any M6 strap pitch over the columns finer than about 1.4 um.
 
 Coefficient broadcast
 ~~~~~~~~~~~~~~~~~~~~~
 
-``coef_bank`` sits at about (100, 84), the middle of the west part's east side.
-The multipliers of a band occupy roughly its middle third, and the farthest
-multiplier of the outer bands is about 60 um west and 80 um south (or north) of
-the bank, about 140 um of Manhattan route. Each of the 208 coefficient bits
-reaches four bands, and this distance is why the copies in the streams are
-registered a full cycle ahead of the multiply.
+No region holds ``coef_bank``. In r02 the placer put it near the middle of the west
+part, at about (65, 86), and the farthest coefficient copy, in stream 2, was about
+110 um of Manhattan route away. Each of the 208 coefficient bits reaches three
+bands, and this distance is why the copies in the streams are registered a full
+cycle ahead of the multiply.
 
 Clocking
 --------
 
-The clock enters at the south centre. One tree serves the core, with each stream's
-clock gate at the root of its band and each SRAM column's gate in its channel.
-``ring_clk`` has its own small tree in the south, around the ring node.
+The clocks enter on the south edge, under the middle of the west part. One tree
+serves the core, with each stream's clock gate at the root of its band and each
+SRAM column's gate in its channel. ``ring_clk`` has its own small tree in the
+south, around the ring node.
 
 The SRAM clock pins are taken off the macro tree and hung on the register tree two
 or three buffer levels above the leaves of their channel, where they see the clock
@@ -497,19 +522,33 @@ early. The reason is the SRAM's 50 ps hold time. With its typical-only view
 derated by 10% that is 55 ps, plus 8 ps of hold uncertainty, while the fastest
 SDFH clock-to-QN at FF is about 27 to 35 ps. Clocked together, every SRAM input
 would miss hold by about 30 to 35 ps. Fixing that with delay cells would take
-about three buffers on each of 138 inputs per SRAM, or some 3,300 buffers in the
+about three buffers on each of 138 inputs per SRAM, or some 2,500 buffers in the
 channels. We plan instead an early arrival of at least 40 ps at FF, which is
 roughly 80 ps at SS. The paths into the SRAM lose those 80 ps, which they can
 afford because their registers sit next to the pins, and the read paths gain them
-after the SRAM's 218 ps clock-to-output.
+after the SRAM's 218 ps clock-to-output. The SRAM figures here come from its
+typical-only view and are estimates.
 
 Power grid and IR drop
 ----------------------
 
-The block grid has followpin rails on M1 and M2 and straps on M5, M6 and M7, with
-M5 straps over each SRAM reaching its M4 supply rails. The block's supply pins are
-its M7 straps, where the chip grid on M8 and M9 drops its vias. Signals route on
-M2 to M7.
+The block's supply pins are its M7 straps, where the chip grid on M8 and M9 drops
+its vias. Signals route on M2 to M7 and clock nets on M4 to M7. The grid has these
+layers, with each strap of VDD paired with one of VSS:
+
+======  ==========  ==========  ==========  ==========================================
+layer   direction   width (um)  pitch (um)  extent
+======  ==========  ==========  ==========  ==========================================
+M1, M2  horizontal  0.018       row         followpin rails of every row
+M5      vertical    0.12        5.4         core, stopping at the SRAM keep-outs
+M5      vertical    0.12        2.7         over each SRAM and its keep-out, with vias
+                                            to its M4 rails
+M6      horizontal  0.288       5.4         whole core, across the SRAM columns
+M7      vertical    0.544       10.8        whole core
+======  ==========  ==========  ==========  ==========================================
+
+The rails reach M5 through via stacks, and the power grid step checks that every
+supply pin placed by then reaches the straps.
 
 The kit's SRAM view charges 1.345 pJ on each clock edge, which is 2.69 mW at 1 GHz
 for a clock that runs every cycle. The IR check adds the specification's 2 mW per
@@ -518,19 +557,19 @@ registered access request limits it to the cycles with a write or a read. That i
 at most two per PRB, and a stream has one PRB every 130.7 cycles.
 
 ==============================================  ===========  ============
-SRAM power                                      per SRAM     eight SRAMs
+SRAM power, estimates                           per SRAM     six SRAMs
 ==============================================  ===========  ============
-clock edges, ungated                            2.69 mW      21.5 mW
-clock edges, gated, two accesses per PRB        0.04 mW      0.33 mW
-leakage, from the SRAM view                     0.13 mW      1.03 mW
-added for the IR check                          2.00 mW      16.0 mW
-total, gated                                    2.17 mW      17.4 mW
-total, ungated                                  4.82 mW      38.6 mW
+clock edges, ungated                            2.69 mW      16.1 mW
+clock edges, gated, two accesses per PRB        0.04 mW      0.25 mW
+leakage, from the SRAM view                     0.13 mW      0.77 mW
+added for the IR check                          2.00 mW      12.0 mW
+total, gated                                    2.17 mW      13.0 mW
+total, ungated                                  4.82 mW      28.9 mW
 ==============================================  ===========  ============
 
 Static IR drop is held to the specification's 3% per rail, which is 21 mV at the
 typical corner's 0.7 V, fed at the block's M7 pins. With gated clocks the SRAMs
-draw about 3.1 mA each and 25 mA together, concentrated in the columns. The cells'
+draw about 3.1 mA each and 19 mA together, concentrated in the columns. The cells'
 share comes from the workload on the final netlist and has not been measured yet.
 Because the SRAM view is typical only, every SRAM power and timing figure here is
 an estimate, and sign-off derates the SRAM's timing by 10%.
@@ -565,10 +604,9 @@ period. In ``func`` mode the scan ports take the same 550 ps as the core reset.
 Outline
 -------
 
-The outline is fixed at RTL freeze from the first synthesis. Its width, height and
-core margin come from the cell area of that trial synthesis at 56% utilization,
-inside the aspect range above, and are entered here at that point together with
-the stream count it settles.
+The outline is fixed at RTL freeze. Until then the floorplan step derives it from
+each synthesis, as shown under Cell area and core size, so the sizes there move
+with the RTL.
 
 References
 ----------
