@@ -23,7 +23,7 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_COMMAND) DESIGN_CONFIG=$(DESIGN_CONFIG)
 MEASURE = mkdir -p $(BUILD)/logs && env time -f '%e s elapsed, %M kB peak' -o
 
-.PHONY: all synth floorplan place place-report ci check-floorplan check-floorplan-bad check-floorplan-flipped signoff-early FORCE
+.PHONY: all synth floorplan place cts route gds views place-report ci check-floorplan check-floorplan-bad check-floorplan-flipped signoff-early FORCE
 all: place-report
 
 # Stages rerun when the content of their inputs changes, not their dates: each stage's stamp holds
@@ -56,8 +56,11 @@ $(STAMPS)/$(1).sha: $(RESULTS)/$(3).odb FORCE
 	$$(call refresh_stamp,$(RESULTS)/$(3).odb flow/scripts/$(2).tcl $(STAGE_COMMON))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sha
-	$(MEASURE) $(BUILD)/logs/$(1).time $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(1)
+	$(MEASURE) $(BUILD)/logs/$(1).time $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(1) $(4)
 endef
+
+# From the clock tree on, each stage times SS and FF together.
+TWO_CORNERS = STAGE_CORNERS="slow fast"
 
 $(eval $(call stage,2_1_floorplan,floorplan,1_synth))
 $(eval $(call stage,2_2_macros,macro_place,2_1_floorplan))
@@ -67,15 +70,36 @@ $(eval $(call stage,2_5_pdn,pdn,2_4_taps))
 $(eval $(call stage,2_6_scan,scan_swap,2_5_pdn))
 $(eval $(call stage,3_1_global_place,global_place,2_6_scan))
 $(eval $(call stage,3_2_clone,clone_registers,3_1_global_place))
-$(eval $(call stage,3_3_repair,repair,3_2_clone))
-$(eval $(call stage,3_4_detail_place,detail_place,3_3_repair))
+$(eval $(call stage,3_3_stitch,scan_stitch,3_2_clone))
+$(eval $(call stage,3_4_repair,repair,3_3_stitch))
+$(eval $(call stage,3_5_detail_place,detail_place,3_4_repair))
+$(eval $(call stage,4_1_cts,cts,3_5_detail_place,$(TWO_CORNERS)))
+$(eval $(call stage,5_1_global_route,global_route,4_1_cts,$(TWO_CORNERS)))
+$(eval $(call stage,5_2_detail_route,detail_route,5_1_global_route,$(TWO_CORNERS)))
+$(eval $(call stage,5_3_fill,fill,5_2_detail_route,$(TWO_CORNERS)))
 
 floorplan: $(RESULTS)/2_6_scan.odb
-place: $(RESULTS)/3_4_detail_place.odb
+place: $(RESULTS)/3_5_detail_place.odb
+cts: $(RESULTS)/4_1_cts.odb
+route: $(RESULTS)/5_2_detail_route.odb
+
+# GDS, streamed by the flow's KLayout step from the final DEF that the fill stage writes
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_3_fill.odb
+	$(MEASURE) $(BUILD)/logs/6_gds.time $(ORFS) do-gds
+
+# hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode
+VIEWS = $(RESULTS)/views
+views: $(RESULTS)/6_final.gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=6_views_slow VIEW_CORNER=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=6_views_fast VIEW_CORNER=fast
+	cp $(RESULTS)/6_final.gds $(VIEWS)/uplink_dfe.gds
+	cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/uplink_dfe.sdc $(VIEWS)/
 
 # timing at placement
-$(STAMPS)/3_report.sha: $(RESULTS)/3_4_detail_place.odb FORCE
-	$(call refresh_stamp,$(RESULTS)/3_4_detail_place.odb flow/scripts/report_place.tcl $(STAGE_COMMON))
+$(STAMPS)/3_report.sha: $(RESULTS)/3_5_detail_place.odb FORCE
+	$(call refresh_stamp,$(RESULTS)/3_5_detail_place.odb flow/scripts/report_place.tcl $(STAGE_COMMON))
 
 $(BUILD)/reports/3_place_timing.rpt: $(STAMPS)/3_report.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
@@ -84,7 +108,7 @@ place-report: $(BUILD)/reports/3_place_timing.rpt
 
 # checks
 # CI stops the flow after global placement; a full run checks the detailed placement.
-CHECK_STAGE ?= 3_4_detail_place
+CHECK_STAGE ?= 3_5_detail_place
 CHECK_DB = $(RESULTS)/$(CHECK_STAGE).odb
 CHECK_FLOORPLAN = $(ORFS_COMMAND) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
@@ -108,6 +132,27 @@ check-floorplan-flipped: $(CHECK_DB)
 signoff-early: $(CHECK_DB)
 	signoff run signoff/uplink_dfe.toml --early $(CHECK_DB) --out $(BUILD)/signoff-early
 
+# scan shift simulation, on the netlist of the placed database unless SCAN_NETLIST names another
+SCAN_NETLIST ?= $(RESULTS)/3_5_detail_place.v
+SCAN_CHAINS ?= $(RESULTS)/3_3_stitch.chains
+
+.PHONY: scan-shift scan-shift-broken
+$(RESULTS)/3_5_detail_place.v: $(RESULTS)/3_5_detail_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_5_netlist \
+		NETLIST_DB=$< NETLIST=$@
+
+scan-shift: $(SCAN_NETLIST)
+	scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD)/scan_shift
+
+# The case bypasses one flop of chain 5, so that chain alone must fail.
+scan-shift-broken: $(RESULTS)/3_5_detail_place.odb
+	@mkdir -p $(BUILD)/tests
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_skip_flop.tcl RUN_LOG_NAME_STEM=scan_skip_flop \
+		SCAN_DB=$< SCAN_CHAINS=$(SCAN_CHAINS) BROKEN_NETLIST=$(BUILD)/tests/scan_skip_flop.v
+	! scripts/scan_shift_sim.sh $(BUILD)/tests/scan_skip_flop.v $(SCAN_CHAINS) $(BUILD)/tests/scan_skip_flop
+	grep -q '^chain  5 .* FAIL$$' $(BUILD)/tests/scan_skip_flop/scan_shift.log
+	test $$(grep -c ' FAIL$$' $(BUILD)/tests/scan_skip_flop/scan_shift.log) -eq 1
+
 # CI: the testbench with its mutants beside the flow through global placement and its checks
 SIGNOFF_BENCH = $(CURDIR)/build/signoff-bench
 
@@ -125,3 +170,69 @@ ci:
 .PHONY: model
 model:
 	scripts/run_models.sh
+
+# our own sign-off checks, for the figures of the specification that signoff does not measure
+# Each script takes its database from a variable, so a full run points them at the routed one.
+OWN_DB ?= $(CHECK_DB)
+OWN_FLOORPLAN_DB ?= $(RESULTS)/2_6_scan.odb
+OWN_SPEF ?=
+OWN_BUILD = $(BUILD)/own
+OWN_RUN = $(ORFS) run OWN_DB=$(OWN_DB) OWN_FLOORPLAN_DB=$(OWN_FLOORPLAN_DB) OWN_SPEF=$(OWN_SPEF)
+OWN_CHECKS = own-four-state own-stage-balance own-fanout own-slvt own-utilization
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS)
+
+# Every check runs, and the target fails afterwards if any of them did.
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	if [ $$failed -gt 0 ]; then echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; exit 1; fi
+
+own-stage-balance: $(OWN_DB)
+	$(OWN_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_stage_balance.tcl RUN_LOG_NAME_STEM=own_stage_balance
+
+own-fanout: $(OWN_DB)
+	$(OWN_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_fanout.tcl RUN_LOG_NAME_STEM=own_fanout
+
+own-slvt: $(OWN_DB)
+	$(OWN_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_slvt.tcl RUN_LOG_NAME_STEM=own_slvt
+
+own-utilization: $(OWN_FLOORPLAN_DB)
+	$(OWN_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_utilization.tcl RUN_LOG_NAME_STEM=own_utilization
+
+# four-state run in Icarus
+# The kit's SRAM model has a specify block that Icarus cannot parse, and it ORs the write data
+# into the old word, which leaves every written word unknown when the array starts unknown. The
+# run uses a copy without the specify block and with a plain write. The kit has behavioural
+# models for its RVT cells only, so the LVT clock gate is mapped onto the RVT one.
+FOUR_STATE_DESIGN ?= $(VERILOG_FILES)
+FOUR_STATE_RUN ?= own_four_state
+FOUR_STATE_MODELS = $(OWN_BUILD)/fakeram_256x128.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v scripts/four_state_icg.v
+
+own-four-state:
+	@mkdir -p $(OWN_BUILD) $(BUILD)/logs
+	sed -e '/^ *specify/,/endspecify/d' -e 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' \
+		$(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v > $(OWN_BUILD)/fakeram_256x128.v
+	iverilog -g2012 -gno-specify -s four_state_tb -o $(OWN_BUILD)/$(FOUR_STATE_RUN).vvp \
+		$(FOUR_STATE_MODELS) $(FOUR_STATE_DESIGN) scripts/four_state_tb.sv > $(BUILD)/logs/$(FOUR_STATE_RUN).log 2>&1 \
+		|| { grep -v 'sorry: ifnone\|sorry: constant selects' $(BUILD)/logs/$(FOUR_STATE_RUN).log | awk '!seen[$$0]++'; exit 1; }
+	vvp -n $(OWN_BUILD)/$(FOUR_STATE_RUN).vvp 2>&1 | tee -a $(BUILD)/logs/$(FOUR_STATE_RUN).log
+
+# bad inputs, each of which its check must reject with the message given
+# A case script writes a bad copy of the database, and the check must fail on it.
+define own_bad
+	$(OWN_RUN) RUN_SCRIPT=$(CURDIR)/tests/cases/$(1).tcl RUN_LOG_NAME_STEM=own_case_$(1) BAD_DB=$(OWN_BUILD)/$(1).odb
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/$(2).tcl RUN_LOG_NAME_STEM=own_$(1) $(3)=$(OWN_BUILD)/$(1).odb
+	grep -q '$(4)' $(BUILD)/logs/own_$(1).log
+endef
+
+own-checks-bad: $(OWN_DB) $(OWN_FLOORPLAN_DB)
+	@mkdir -p $(OWN_BUILD)
+	$(call own_bad,gain_stage_far,check_stage_balance,OWN_DB,^FAIL  stage spread .* from gain_ )
+	$(call own_bad,clones_merged,check_fanout,OWN_DB,^FAIL  largest fanout)
+	$(call own_bad,slvt_everywhere,check_slvt,OWN_DB,^FAIL  SLVT share)
+	$(call own_bad,floorplan_tall_core,check_utilization,OWN_FLOORPLAN_DB,^FAIL  core aspect ratio)
+	! $(MAKE) --no-print-directory own-four-state FOUR_STATE_RUN=own_four_state_gate_closed \
+		FOUR_STATE_DESIGN="rtl/clock_gate.sv tests/cases/four_state_gate_closed.sv"
+	grep -q '^FAIL  fft_out_valid' $(BUILD)/logs/own_four_state_gate_closed.log

@@ -19,6 +19,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# corners of the stages from the clock tree on: SS for setup and hold, FF for hold
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # synthesis
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
 export SYNTH_ARGS = -noabc

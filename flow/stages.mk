@@ -12,6 +12,9 @@ export MACRO_CHANNEL = 10.8
 export EAST_STRIP = 10.8
 export NORTH_ROWS_MIN = 10.8
 
+# clock wires are estimated on M5, where the tree's trunks run
+export CLOCK_WIRE_LAYER = M5
+
 # taps
 export TAP_DISTANCE = 25
 
@@ -27,3 +30,11 @@ export FANOUT_BUFFER = BUFx4_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# clock tree: leaf clusters within the fanout limit, clock wires estimated on M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export HOLD_MARGIN = 10
+export SETUP_MARGIN = 0
+export DETAILED_ROUTE_END_ITERATION = 64

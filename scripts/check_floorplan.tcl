@@ -1,6 +1,6 @@
 # Holds the placed database and the flow settings to the floorplan and scan targets; exits 1 on any miss
 set placed $::env(CHECK_DB)
-set floorplan $::env(RESULTS_DIR)/2_1_floorplan.odb
+set floorplan $::env(RESULTS_DIR)/2_6_scan.odb
 set failures 0
 
 proc result {ok name detail} {
@@ -15,7 +15,8 @@ proc area_um2 {box dbu} {
     return [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / ($dbu * $dbu)}]
 }
 
-# utilization at floorplan: standard cells and SRAMs over the core, 56% +-1
+# utilization at floorplan: standard cells (with their scan flops, without taps) and SRAMs over the
+# core, 56% +-1
 set setting $::env(CORE_UTILIZATION)
 result [expr {abs($setting - 56) <= 1}] "utilization setting" "CORE_UTILIZATION = $setting (target 56 +-1)"
 
@@ -25,6 +26,9 @@ set block [[$floorplan_db getChip] getBlock]
 set dbu [$block getDbUnitsPerMicron]
 set used 0.0
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        continue
+    }
     set used [expr {$used + [area_um2 [$inst getBBox] $dbu]}]
 }
 set utilization [expr {100.0 * $used / [area_um2 [$block getCoreArea] $dbu]}]

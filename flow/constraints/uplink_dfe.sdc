@@ -61,11 +61,13 @@ if {$sdc_mode eq "shift"} {
     set ddc_budget 550
     set fft_budget 550
     set frm_budget 550
+    set ring_budget 550
     set scan_budget 2000
 } else {
     set ddc_budget 400
     set fft_budget 450
     set frm_budget 500
+    set ring_budget 4000
     set scan_budget 550
 }
 
@@ -97,10 +99,10 @@ set_input_delay {*}$core_clock -min 0 $south_inputs
 
 # register ring, south
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$ring_clock -max 4000 $ring_inputs
+set_input_delay {*}$ring_clock -max $ring_budget $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay {*}$ring_clock -max 4000 $ring_outputs
+set_output_delay {*}$ring_clock -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # scan, south: chains 0 to 14 shift on clk, chain 15 on ring_clk
@@ -120,7 +122,8 @@ set_output_delay {*}$ring_clock -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
 if {$sdc_mode eq "flow"} {
     # The flow leaves scan_en free, yet it changes only between shift and capture at the 200 MHz
-    # shift rate, so its paths get five core cycles for setup.
+    # shift rate, so its paths get five core cycles for setup. The scan shift testbench
+    # (tests/scan_shift_tb.v) fails if a clock edge comes within five core cycles of a change.
     set_multicycle_path 5 -setup -from [get_ports scan_en]
     # The hold check of those paths moves back to the launching edge.
     set_multicycle_path 4 -hold -from [get_ports scan_en]

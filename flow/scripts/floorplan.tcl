@@ -6,10 +6,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # synthesized area
+# Every flop is counted at the size of its scan twin, which the scan stage puts in its place, so
+# that the starting utilization holds for the netlist that is placed.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> edge drive vt]} {
+        set master [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -17,7 +22,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-puts [format "synthesized area: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "synthesized area with scan flops: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 # core outline
 # The height must hold a column of two SRAMs with a few rows above it for the compressor, so a

@@ -1,6 +1,6 @@
 # Repair at placement: port buffers, balanced fanout trees, slew, capacitance and fanout, then setup
 source [file join [file dirname [info script]] stage.tcl]
-open_stage 3_2_clone
+open_stage 3_3_stitch
 
 source [file join [file dirname [info script]] clusters.tcl]
 set block [ord::get_db_block]
@@ -63,4 +63,4 @@ repair_design
 repair_timing -setup -repair_tns 100
 
 global_connect
-save_stage 3_3_repair
+save_stage 3_4_repair

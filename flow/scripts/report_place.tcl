@@ -1,6 +1,6 @@
 # Timing at placement: slow corner, flow constraints, parasitics estimated from placement
 source [file join [file dirname [info script]] stage.tcl]
-open_stage 3_4_detail_place
+open_stage 3_5_detail_place
 
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/3_place_timing.rpt

@@ -1,14 +1,31 @@
 # Opening and saving of our own stages, run through ORFS's "make run" for its library variables
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
+# From the clock tree on, the stages time the slow corner for setup and hold and the fast corner
+# for hold, so open_stage takes the corner list of STAGE_CORNERS when it is set.
 proc open_stage {input} {
     set_thread_count $::env(NUM_CORES)
-    foreach lib $::env(LIB_FILES) {
-        read_liberty $lib
+    if {[info exists ::env(STAGE_CORNERS)] && $::env(STAGE_CORNERS) ne ""} {
+        define_corners {*}$::env(STAGE_CORNERS)
+        foreach corner $::env(STAGE_CORNERS) {
+            foreach lib $::env([string toupper $corner]_LIB_FILES) {
+                read_liberty -corner $corner $lib
+            }
+        }
+    } else {
+        foreach lib $::env(LIB_FILES) {
+            read_liberty $lib
+        }
     }
     read_db $::env(RESULTS_DIR)/$input.odb
+    # Stages after the clock tree read the SDC with propagated clocks.
+    if {[string match {[4-6]_*} $input]} {
+        set ::clock_tree_built 1
+    }
     read_constraints
     source $::env(SET_RC_TCL)
+    # The platform estimates clock wires at the M1 to M3 average; the trunks run on M5 and above.
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
     if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
         source $::env(FASTROUTE_TCL)
     }

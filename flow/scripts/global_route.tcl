@@ -1,0 +1,25 @@
+# Global routing on M2 to M7 (clocks M4 to M7), with timing from the routes and a last repair
+source [file join [file dirname [info script]] stage.tcl]
+open_stage 4_1_cts
+
+# Without -allow_congestion the router stops with an error on any overflow, so detailed routing
+# starts only from routes without overflow.
+global_route \
+    -congestion_iterations 100 \
+    -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt \
+    -verbose
+
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_antennas
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_incremental.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage 5_1_global_route
