@@ -243,6 +243,7 @@ module uplink_dfe #(
     ) u_bfp_compress (
         .clk             (clk),
         .reset           (reset_back),
+        .early_reset     (rst_port_q),
         .bin_valid       (fft_bin_valid),
         .bin_ready       (fft_bin_ready),
         .bin_data        (fft_bin_data),
@@ -287,6 +288,7 @@ module uplink_dfe #(
     ) u_framer_out (
         .clk           (clk),
         .reset         (reset_back),
+        .early_reset   (rst_port_q),
         .queue_valid   (queue_out_valid),
         .queue_ready   (queue_out_ready),
         .queue_symbol  (queue_out_symbol),
