@@ -68,8 +68,11 @@ module agc (
     // Each row keeps its sign bit inverted, and the constant row of the tree takes the sign
     // extension back out. A digit's negation bit sits in the free low bits of the next row.
     // With flip set the digits are negated, which gives the -yq * gq term of I.
+    // Each row is built in a plain vector and then stored whole, because Icarus rejects a
+    // variable bit select below a variable row index on the left-hand side.
     function automatic logic [5:0][28:0] booth_rows(input logic [15:0] sample, input logic [17:0] digits, input logic flip);
         logic [5:0][28:0] rows;
+        logic [28:0]      row;
         logic [16:0]      term;
         logic             negative;
         logic             negative_last;
@@ -79,10 +82,11 @@ module agc (
             term = ({17{digits[3*k]}} & {sample[15], sample}) | ({17{digits[3*k+1]}} & {sample, 1'b0});
             term = term ^ {17{negative}};
             term[16] = !term[16];
-            rows[k] = 29'(term) << (2 * k);
+            row = 29'(term) << (2 * k);
             if (k > 0) begin
-                rows[k][2*k-2] = negative_last;
+                row[2*k-2] = negative_last;
             end
+            rows[k] = row;
             negative_last = negative;
         end
         return rows;
@@ -119,14 +123,18 @@ module agc (
 
     // Square of a signed sample as nine rows (Baugh-Wooley). The products with the sign bit
     // are negative, so they go in inverted and the constant row takes the inversion back out.
+    // The rows are filled through a plain vector for Icarus, as in booth_rows.
     function automatic logic [8:0][32:0] square_rows(input logic [15:0] sample);
         logic [8:0][32:0] rows;
+        logic [32:0]      row;
         rows = '0;
         for (int i = 0; i < 15; i++) begin
-            rows[i % 8][2*i] = sample[i];
+            row = rows[i % 8];
+            row[2*i] = sample[i];
             for (int k = i + 1; k < 15; k++) begin
-                rows[i % 8][i+k+1] = sample[i] & sample[k];
+                row[i+k+1] = sample[i] & sample[k];
             end
+            rows[i % 8] = row;
             rows[8][i+16] = !(sample[i] & sample[15]);
         end
         rows[7][30] = sample[15];

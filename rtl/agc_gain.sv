@@ -53,11 +53,13 @@ module agc_gain (
     // Magnitude times a programmed value, as 24-bit rows reduced to two. Each row keeps its
     // sign bit inverted and the constant row takes the sign correction back out. A digit's
     // negation bit goes into the free low bits of the next row, the last one into the
-    // constant row.
+    // constant row. Each row is built in a plain vector and then stored whole, because Icarus
+    // rejects a variable bit select below a variable row index on the left-hand side.
     localparam logic [23:0] SCALE_SIGNS = 24'h55_6000;
 
     function automatic logic [1:0][23:0] scale_save(input logic [11:0] magnitude, input logic [17:0] digits);
         logic [6:0][23:0] rows;
+        logic [23:0]      row;
         logic [4:0][23:0] level1;
         logic [3:0][23:0] level2;
         logic [2:0][23:0] level3;
@@ -66,10 +68,11 @@ module agc_gain (
             term = ({14{digits[3*k]}} & {2'b0, magnitude}) | ({14{digits[3*k+1]}} & {1'b0, magnitude, 1'b0});
             term = term ^ {14{digits[3*k+2]}};
             term[13] = !term[13];
-            rows[k] = 24'(term) << (2 * k);
+            row = 24'(term) << (2 * k);
             if (k > 0) begin
-                rows[k][2*k-2] = digits[3*k-1];
+                row[2*k-2] = digits[3*k-1];
             end
+            rows[k] = row;
         end
         rows[6] = SCALE_SIGNS | (24'(digits[17]) << 10);
 
