@@ -246,18 +246,24 @@ module bfp_compress #(
     end
 
     // FIFO entry
-    entry_t push_entry;
+    // The one-hot fields are built in plain vectors and stored whole, because Icarus rejects
+    // a variable bit select of a struct member on the left.
+    entry_t             push_entry;
+    logic [11:0]        push_position;
+    logic [STREAMS-1:0] push_stream_select;
 
     always_comb begin
         push_entry.chain = same_prb & (decode_q.position == previous_position_q + 4'd1);
         push_entry.after_five = same_prb & (previous_position_q == 4'd5);
         push_entry.hold_match = hold_match;
         for (int j = 0; j < 12; j++) begin
-            push_entry.position[j] = decode_q.position == 4'(j);
+            push_position[j] = decode_q.position == 4'(j);
         end
+        push_entry.position = push_position;
         for (int s = 0; s < STREAMS; s++) begin
-            push_entry.stream_select[s] = decode_q.stream == 3'(s);
+            push_stream_select[s] = decode_q.stream == 3'(s);
         end
+        push_entry.stream_select = push_stream_select;
         push_entry.stream = decode_q.stream;
         push_entry.symbol = decode_q.symbol;
         push_entry.prb = decode_q.prb;
@@ -516,8 +522,9 @@ module bfp_compress #(
                 assign built_bins[j][16*c +: 16] = lower_select_q[c] ? collect_data_q[16*c +: 16]
                                                                      : collect_bins_q[j][16*c +: 16];
             end else begin : g_held
-                logic [15:0] collected;
-                logic [15:0] held;
+                logic [15:0]              collected;
+                logic [15:0]              held;
+                logic [STREAMS-1:0][15:0] stream_held;
 
                 if (j == 11) begin : g_last
                     assign collected = collect_data_q[16*c +: 16];
@@ -525,10 +532,16 @@ module bfp_compress #(
                     assign collected = collect_bins_q[j][16*c +: 16];
                 end
 
+                // The stream terms come from a generate loop, because Icarus rejects a variable
+                // stream index followed by further selects.
+                for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+                    assign stream_held[s] = hold_data_q[s][j-6][16*c +: 16] & {16{stream_select_q[2*(j-6)+c][s]}};
+                end
+
                 always_comb begin
                     held = '0;
                     for (int s = 0; s < STREAMS; s++) begin
-                        held = held | (hold_data_q[s][j-6][16*c +: 16] & {16{stream_select_q[2*(j-6)+c][s]}});
+                        held = held | stream_held[s];
                     end
                 end
 

@@ -219,28 +219,40 @@ module framer_out #(
     end
 
     // beat assembly
-    beat_t beat;
+    // The fields are gathered in plain vectors and the struct is written whole by this one
+    // process, because Icarus rejects part selects of a struct member on the left and a
+    // variable stream index followed by a group index.
+    logic [FIRST_GROUPS-1:0]  stream_first_select;
+    logic [SECOND_GROUPS-1:0] stream_second_select;
+    logic [127:0]             beat_data;
+    logic [3:0]               beat_symbol;
+    logic [8:0]               beat_prb;
+    beat_t                    beat;
 
     always_comb begin
-        beat.data = '0;
-        beat.symbol = '0;
-        beat.prb = '0;
+        beat_data = '0;
+        beat_symbol = '0;
+        beat_prb = '0;
         for (int s = 0; s < STREAMS; s++) begin
+            stream_first_select = first_select_q[s];
+            stream_second_select = second_select_q[s];
             for (int g = 0; g < FIRST_GROUPS; g++) begin
-                beat.data[16*g +: 16] = beat.data[16*g +: 16]
-                                      | (queue_payload[224*s + 96 + 16*g +: 16] & {16{first_select_q[s][g]}});
+                beat_data[16*g +: 16] = beat_data[16*g +: 16]
+                                      | (queue_payload[224*s + 96 + 16*g +: 16] & {16{stream_first_select[g]}});
             end
             for (int g = 0; g < SECOND_GROUPS; g++) begin
-                beat.data[32 + 16*g +: 16] = beat.data[32 + 16*g +: 16]
-                                           | (queue_payload[224*s + 16*g +: 16] & {16{second_select_q[s][g]}});
+                beat_data[32 + 16*g +: 16] = beat_data[32 + 16*g +: 16]
+                                           | (queue_payload[224*s + 16*g +: 16] & {16{stream_second_select[g]}});
             end
-            beat.symbol = beat.symbol | (queue_symbol[4*s +: 4] & {4{header_select_q[s]}});
-            beat.prb = beat.prb | (queue_prb[9*s +: 9] & {9{header_select_q[s]}});
+            beat_symbol = beat_symbol | (queue_symbol[4*s +: 4] & {4{header_select_q[s]}});
+            beat_prb = beat_prb | (queue_prb[9*s +: 9] & {9{header_select_q[s]}});
         end
+        beat.data = beat_data;
+        beat.carrier = carrier_q;
+        beat.symbol = beat_symbol;
+        beat.prb = beat_prb;
+        beat.last = second_beat_q;
     end
-
-    assign beat.carrier = carrier_q;
-    assign beat.last = second_beat_q;
 
     // output and skid registers
     // The skid register follows the beat while it is empty, and the output register
