@@ -384,33 +384,30 @@ horizontal M4 rails across its width, every 0.384 um, alternating VDD and VSS.
 Cell area and core size
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan step sizes the core from the synthesized area of each run. In r02
-that area was:
+The floorplan step sizes the core from the synthesized area of each run, with
+every flop counted at the size of the SDFH scan flop that replaces it (0.3645 um2
+instead of 0.2916 um2), so that the starting utilization holds for the netlist
+that is placed. In r04 that area was:
 
-====================================================  ============
-part                                                  area (um2)
-====================================================  ============
-standard cells (107,549 cells, 14,663 of them flops)  13,556
-six SRAMs, by their LEF outlines                      8,427
-total                                                 21,983
-====================================================  ============
+======================================================  ============
+part                                                    area (um2)
+======================================================  ============
+standard cells (90,463 cells, 17,508 of them flops)     14,399
+six SRAMs, by their LEF outlines                        8,427
+total                                                   22,826
+======================================================  ============
 
 At the specification's 56% utilization (cells and macros over the core) the core
-needs 21,983 / 0.56 = 39,255 um2, which at the flow's aspect of 1.2 is
-sqrt(39,255 / 1.2) = 180.87 um tall. The core must also hold a column of two SRAMs
+needs 22,826 / 0.56 = 40,761 um2, which at the flow's aspect of 1.2 is
+sqrt(40,761 / 1.2) = 184.30 um tall. The core must also hold a column of two SRAMs
 (168 um), its 1.08 um keep-out and at least 10.8 um of rows above it, 179.88 um in
 all, and the larger of the two heights is used. The height is rounded up to an
-even number of 0.27 um rows, 180.900 um (670 rows), and the width of 39,255 /
-180.9 = 217.0 um up to the 0.054 um site, 217.026 um (4,019 sites). This core of
-39,260 um2 has an aspect of 1.20, inside the specification's 1:1 to 1.4:1, and a
+even number of 0.27 um rows, 184.680 um (684 rows), and the width of 40,761 /
+184.68 = 220.7 um up to the 0.054 um site, 220.752 um. This core of 40,768 um2
+has an aspect of 1.195, inside the specification's 1:1 to 1.4:1, and a
 utilization of 55.99%. The die adds a margin of 2.16 um on each side, which makes
-it 221.346 by 185.220 um.
-
-Note that this utilization is taken before scan insertion. Scan replaces each of
-the 14,663 flops of 0.2916 um2 with an SDFH of 0.3645 um2, about 1,070 um2 more,
-and the 1,630 register clones that placement adds for the 616 nets above 24 loads
-(r02) take about 590 um2. Placement therefore starts near 60%, before any repair
-buffers.
+it 225.072 by 189.000 um. The register clones that placement adds, the fanout
+trees and the repair buffers come on top of the 56%.
 
 Regions
 ~~~~~~~

@@ -25,6 +25,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_names.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000

@@ -3,12 +3,6 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Stage registers keep their RTL names. Flattening merges a register's output with the wires that
-# it feeds, and the naming below would otherwise take one of those, so the stage registers' outputs
-# are kept and win. The stage balance is measured on these prefixes.
-select -set stage_regs {t:*dff* %co:+[Q] t:*dff* %d w:pre_* w:coef_* %u w:mul_* %u w:acc_* %u w:sum_* %u w:rnd_* %u w:gain_* %u w:fft_q* %u %i}
-setattr -set keep 1 @stage_regs
-
 # generic synthesis, flat
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args
