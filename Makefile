@@ -236,3 +236,14 @@ own-checks-bad: $(OWN_DB) $(OWN_FLOORPLAN_DB)
 	! $(MAKE) --no-print-directory own-four-state FOUR_STATE_RUN=own_four_state_gate_closed \
 		FOUR_STATE_DESIGN="rtl/clock_gate.sv tests/cases/four_state_gate_closed.sv"
 	grep -q '^FAIL  fft_out_valid' $(BUILD)/logs/own_four_state_gate_closed.log
+
+# sign-off: the signoff command on the final database in both modes, then our own scripts on the
+# routed database and its netlist. Every part runs, and the target fails afterwards if any did.
+SIGNOFF_OUT = $(CURDIR)/build/signoff
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	@failed=""; \
+	signoff run signoff/uplink_dfe.toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks OWN_DB=$(RESULTS)/6_final.odb || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || failed="$$failed scan-shift"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

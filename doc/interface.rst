@@ -283,8 +283,9 @@ can leave.
   any is missing, ``ERROR.prb_skipped`` is set. The new symbol then starts. A
   PRB of the current symbol that comes after a skip has passed it is a
   duplicate.
-- A symbol whose N PRBs have all left is complete. A later PRB with the same
-  symbol number is a duplicate; one with another number starts a new symbol.
+- A symbol whose N PRBs have all left is complete, and it stays complete if N is
+  raised afterwards. A later PRB with the same symbol number is a duplicate; one
+  with another number starts a new symbol.
 
 With any other return order and N above 256, a PRB can wait for a slot that only
 a PRB behind it on the port would free, and ``fft_bin_ready`` then stays low for

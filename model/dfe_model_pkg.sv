@@ -406,6 +406,7 @@ package dfe_model_pkg;
 
     // reorder queues
     local bit symbol_open [STREAMS];
+    local bit symbol_complete [STREAMS];
     local int current_symbol [STREAMS];
     local int next_prb [STREAMS];
     local bit held_valid [STREAMS][512];
@@ -430,6 +431,7 @@ package dfe_model_pkg;
         dropping[s] = 0;
         upper_valid[s] = 0;
         symbol_open[s] = 0;
+        symbol_complete[s] = 0;
         next_prb[s] = 0;
         for (int p = 0; p < 512; p++) held_valid[s][p] = 0;
       end
@@ -475,7 +477,7 @@ package dfe_model_pkg;
       // same symbol: duplicate if left or held
       if (symbol_open[s] && symbol == current_symbol[s]) begin
         int other = (prb >= 256) ? prb - 256 : prb + 256;
-        if (prb < next_prb[s] || held_valid[s][prb]) begin
+        if (symbol_complete[s] || prb < next_prb[s] || held_valid[s][prb]) begin
           prb_duplicate_count++;
           return;
         end
@@ -484,8 +486,9 @@ package dfe_model_pkg;
         // will not come. They are skipped here so that the lower one can leave and free the slot.
         if (held_valid[s][other]) skip_below(s, (prb < other) ? prb : other);
       end else begin
-        if (symbol_open[s]) skip_below(s, prb_count);
+        if (symbol_open[s] && !symbol_complete[s]) skip_below(s, prb_count);
         symbol_open[s] = 1;
+        symbol_complete[s] = 0;
         current_symbol[s] = symbol;
         next_prb[s] = 0;
       end
@@ -493,6 +496,10 @@ package dfe_model_pkg;
       held_valid[s][prb] = 1;
       held_payload[s][prb] = payload;
       send_ready(s);
+
+      // A symbol is complete once all of its PRBs have left, and it stays complete if the count
+      // is raised afterwards.
+      if (next_prb[s] >= prb_count) symbol_complete[s] = 1;
     endfunction
 
     function void bin(int stream, int symbol, int index, logic [31:0] data);

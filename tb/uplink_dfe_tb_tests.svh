@@ -244,6 +244,76 @@
         check_status();
     endtask
 
+    // A core reset while every queue is full, the bin port is held off and the
+    // framer has taken the first beat of a PRB but not its second. The reset
+    // clears the queues and the half-sent PRB, and each stream then drops its
+    // bins until a new symbol begins.
+    task automatic core_reset_queues_full();
+        longint release_cycle;
+        longint stalls_before;
+        longint start;
+        int framer_mode_before;
+        int tries;
+
+        drain_bins();
+        framer_mode_before = framer_mode;
+        framer_mode = FRAMER_HOLD;
+        queue_symbols(6, ORDER_NATURAL, SHORT_PRBS, 1'b1);
+        stalls_before = bin_stall_cycles;
+        start = cycle;
+        while (bin_stall_cycles - stalls_before < 300 && cycle - start < 30000) begin
+            run_symbol(40);
+        end
+        if (bin_stall_cycles == stalls_before) begin
+            fail("the queues never filled ahead of the core reset");
+        end
+
+        // one beat through, so that the reset finds a PRB half sent
+        tries = 0;
+        while (!frm_half_held && tries < 8) begin
+            while (!seen_frm_valid) begin
+                @(negedge clk);
+            end
+            framer_mode = FRAMER_ALWAYS;
+            @(negedge clk);
+            framer_mode = FRAMER_HOLD;
+            repeat (2) begin
+                @(negedge clk);
+            end
+            tries++;
+        end
+        if (!frm_half_held) begin
+            fail("the framer took no single beat ahead of the core reset");
+        end
+
+        bin_pause = 1'b1;
+        core_reset_hold(16, release_cycle);
+        wait_cycle(release_cycle + 2);
+        framer_mode = framer_mode_before;
+        reg_write(ADDR_PRB_COUNT, 16'(SHORT_PRBS));
+        load_next_bank(stimulus::halfband());
+        program_agc(0, 1024, 0, LOW_TARGET);
+        program_agc(1, 800, 200, LOW_TARGET);
+        program_agc(2, 1100, -100, LOW_TARGET + 1);
+        reg_write(ADDR_STREAM_ENABLE, ALL_STREAMS);
+        bin_pause = 1'b0;
+        queue_symbols(2, ORDER_ASCENDING, SHORT_PRBS, 1'b1);
+
+        start_symbol(PARITY_ANY);
+        wait_beats(39);
+        while (bin_queue.size() > 0) begin
+            run_symbol(40);
+        end
+        drain_bins();
+        settle();
+        check_status();
+        for (int s = 0; s < STREAMS; s++) begin
+            if (frm_prbs_since_reset[s] == 0) begin
+                fail($sformatf("stream %0d sent no PRB after the reset with full queues", s));
+            end
+        end
+    endtask
+
     // Marks the beat at first_beat with a strobe lead cycles ahead of it, and
     // reports whether fft_out_sym_start came with that beat's sample exactly
     // LATENCY cycles later.
@@ -341,6 +411,7 @@
         reg_read(ADDR_ERROR);
 
         ring_reset_in_traffic();
+        core_reset_queues_full();
 
         drain_bins();
         for (int lead = 0; lead <= 3; lead++) begin
@@ -355,8 +426,8 @@
             run_symbol(40);
         end
         finish_test();
-        if (core_reset_count != 6 || ring_reset_count != 1) begin
-            fail($sformatf("expected 6 core resets and 1 ring reset, saw %0d and %0d",
+        if (core_reset_count != 7 || ring_reset_count != 1) begin
+            fail($sformatf("expected 7 core resets and 1 ring reset, saw %0d and %0d",
                            core_reset_count, ring_reset_count));
         end
         if (bins_first_cycle_taken < 2 || beats_first_cycle_after_reset < 2) begin
@@ -664,6 +735,82 @@
                  $size(digit_gains) + 1, error_count == errors_before ? "pass" : "FAIL");
     endtask
 
+    // Every stream's gain law reads each of the 64 entries of the inverse square
+    // root table once. With only the centre tap at one half, a slot's output is
+    // half the odd sample taken 12 slots earlier, so symbols of one slot each
+    // give the law a power of exactly that output squared. Each planned power is
+    // the first square inside the interval of its table index, at a leading one
+    // of 20 or 21, and the one sample of the symbol that starts the law shows the
+    // magnitude read.
+    localparam int TABLE_LAG = 12;
+
+    task automatic agc_table_sweep();
+        coefficient_set_t centre;
+        int root [64];
+        int order [STREAMS][64];
+        int errors_before;
+        logic [32*STREAMS-1:0] beat;
+
+        for (int k = 0; k < 64; k++) begin
+            int lead;
+            longint low;
+            longint width;
+            lead = k < 32 ? 20 : 21;
+            width = longint'(1) << (lead - 5);
+            low = (longint'(1) << lead) + (k % 32) * width;
+            root[k] = $rtoi($sqrt(real'(low)));
+            while (longint'(root[k]) * root[k] < low) begin
+                root[k]++;
+            end
+            if (longint'(root[k]) * root[k] >= low + width) begin
+                fail($sformatf("table sweep: no square inside the interval of index %0d", k));
+            end
+        end
+        for (int s = 0; s < STREAMS; s++) begin
+            for (int i = 0; i < 64; i++) begin
+                order[s][i] = (i + 21 * s) % 64;
+            end
+        end
+
+        errors_before = error_count;
+        centre = stimulus::constant_set(16'h0);
+        centre[12] = 16'd16384;
+        load_next_bank(centre);
+        for (int s = 0; s < STREAMS; s++) begin
+            program_agc(s, 2047 - 300 * s, 500 * s - 600, 0);
+        end
+        start_symbol();
+
+        // Odd beats carry the planned outputs, doubled, and even beats zeros. The
+        // odd beats after the plan keep a sample in the symbol of the last law.
+        for (int i = 0; i <= 64 + TABLE_LAG + 1; i++) begin
+            beat = '0;
+            for (int s = 0; s < STREAMS; s++) begin
+                beat[32*s +: 16] = i < 64 ? 16'(2 * root[order[s][i]]) : 16'd3000;
+            end
+            ddc_script.push_back(beat);
+            ddc_script.push_back('0);
+        end
+        wait_beats(1);
+
+        for (int m = 1; m <= 64 + TABLE_LAG + 1; m++) begin
+            run_symbol(2);
+            if (m > TABLE_LAG && m <= 64 + TABLE_LAG) begin
+                for (int s = 0; s < STREAMS; s++) begin
+                    longint want;
+                    want = longint'(root[order[s][m - TABLE_LAG - 1]]) * root[order[s][m - TABLE_LAG - 1]];
+                    if (front.power_last[s] != want) begin
+                        fail($sformatf("table sweep: stream %0d law %0d ran on power %0d, not the planned %0d",
+                                       s, m, front.power_last[s], want));
+                    end
+                end
+            end
+        end
+        ddc_script.delete();
+        $display("agc table: %0d gain laws per stream, one on each entry of the inverse square root table, samples matched: %0s",
+                 64, error_count == errors_before ? "pass" : "FAIL");
+    endtask
+
     // gain law at symbol boundaries, most of them in an 8-cycle slot
     task automatic test_agc();
         int low [STREAMS];
@@ -739,6 +886,7 @@
         settle();
         check_status();
         agc_digit_sweep();
+        agc_table_sweep();
         finish_test();
     endtask
 
@@ -956,6 +1104,41 @@
                  frm_prbs[stream] - sent_before[stream], error_count == errors_before ? "pass" : "FAIL");
     endtask
 
+    // N = 2 has no split PRB, and natural order returns PRB 1 ahead of PRB 0.
+    // With N = 1 the only PRB holds DC, so natural order returns its upper half
+    // and then its lower half, and each PRB completes its symbol. The count
+    // only goes down here, because the interface leaves open whether a symbol
+    // completed under a smaller count is still complete after a larger one is
+    // written.
+    task automatic smallest_counts();
+        longint sent_before [STREAMS];
+        int errors_before;
+
+        errors_before = error_count;
+        for (int s = 0; s < STREAMS; s++) begin
+            sent_before[s] = frm_prbs[s];
+        end
+        for (int prbs = 2; prbs >= 1; prbs--) begin
+            reg_write(ADDR_PRB_COUNT, 16'(prbs));
+            queue_symbols(3, ORDER_NATURAL, prbs, 1'b1);
+            queue_symbols(2, ORDER_ASCENDING, prbs, 1'b1);
+            queue_symbols(2, ORDER_SHUFFLED, prbs, 1'b1);
+            while (bin_queue.size() > 0) begin
+                run_symbol(40);
+            end
+            drain_bins();
+            reg_read(ADDR_ERROR);
+        end
+        for (int s = 0; s < STREAMS; s++) begin
+            if (frm_prbs[s] - sent_before[s] != 7 * (1 + 2)) begin
+                fail($sformatf("stream %0d sent %0d PRBs with PRB_COUNT 2 and 1, not %0d", s,
+                               frm_prbs[s] - sent_before[s], 7 * (1 + 2)));
+            end
+        end
+        $display("PRB_COUNT 2 and 1: seven symbols of each count in natural, ascending and shuffled order on every stream, all PRBs left in order: %0s",
+                 error_count == errors_before ? "pass" : "FAIL");
+    endtask
+
     task automatic test_prb_errors();
         longint sent_before [STREAMS];
         int lost_low [5] = '{0, 1, 7, 14, 15};
@@ -1005,6 +1188,9 @@
             end
         end
 
+        // the smallest counts: two PRBs, then a single PRB split around DC
+        smallest_counts();
+
         // one PRB lost below 16 with the full count, in both orders
         reg_write(ADDR_PRB_COUNT, 16'(FULL_PRBS));
         foreach (lost_low[i]) begin
@@ -1022,6 +1208,40 @@
         finish_test();
     endtask
 
+    // Every stream holds -32768 in I and Q through a bank of 32767. Once the lines
+    // hold only that input, each filter output is (-32768, -32768) and adds
+    // exactly 2^31 to the power, which passes 2^44 - 1 after 8192 such samples
+    // and must stay there. The law at the next marked beat runs on the saturated
+    // value, and the short symbol after it shows that the saturation has cleared.
+    localparam int SATURATED_SAMPLES = 8300;
+
+    task automatic power_saturation();
+        int errors_before;
+
+        errors_before = error_count;
+        for (int s = 0; s < STREAMS; s++) begin
+            ddc_constant[s] = 32'h8000_8000;
+            program_agc(s, 1024 + 500 * s, -300 * s, 10);
+        end
+        ddc_pattern = PATTERN_CONSTANT;
+        load_next_bank(stimulus::constant_set(16'h7fff));
+        run_symbol(2 * SATURATED_SAMPLES);
+        run_symbol(40);
+        settle();
+        check_status();
+        for (int s = 0; s < STREAMS; s++) begin
+            if (front.power_last[s] != POWER_MAX) begin
+                fail($sformatf("stream %0d power %0d after %0d full-scale samples, not saturated", s,
+                               front.power_last[s], SATURATED_SAMPLES));
+            end
+        end
+        run_symbol(40);
+        settle();
+        check_status();
+        $display("agc power saturated at 2^44 - 1 after %0d full-scale samples, law on the saturated power, then cleared: %0s",
+                 SATURATED_SAMPLES, error_count == errors_before ? "pass" : "FAIL");
+    endtask
+
     // rounding ties, saturation, early beats, AGC shifts 0 and 15, compressor corners
 
     task automatic test_corners();
@@ -1030,7 +1250,7 @@
         bit shift_max_seen;
         int target;
 
-        watchdog_cycles = 120000;
+        watchdog_cycles = 160000;
         centre = stimulus::constant_set(16'h0);
         centre[12] = 16'd16384;
         bring_up(SHORT_PRBS, ALL_STREAMS, centre);
@@ -1092,6 +1312,7 @@
         end
         settle();
         check_status();
+        power_saturation();
         ddc_pattern = PATTERN_NOISE;
         while (bin_queue.size() > 0) begin
             run_symbol(40);
