@@ -173,12 +173,18 @@ module hb_filter (
             if (reset) begin
                 phase[c] <= '0;
                 pre_first[c] <= 1'b0;
-                acc_load[c] <= '0;
             end else begin
                 phase[c] <= {phase[c][5:1] & ~{5{sym_start}}, take_even};
                 pre_first[c] <= take_even;
-                acc_load[c] <= {4{slot_token[3] & ~sym_start}};
             end
+        end
+
+        // The load registers follow the token every cycle and have no reset of their own, which
+        // takes the stream's reset tree off the accumulators' select path. The token is 0 in
+        // reset, so they are 0 from the second reset cycle on.
+        (* keep *)
+        always_ff @(posedge clk) begin
+            acc_load[c] <= {4{slot_token[3] & ~sym_start}};
         end
 
         // delay lines
