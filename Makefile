@@ -153,12 +153,12 @@ scan-shift-broken: $(RESULTS)/3_5_detail_place.odb
 	grep -q '^chain  5 .* FAIL$$' $(BUILD)/tests/scan_skip_flop/scan_shift.log
 	test $$(grep -c ' FAIL$$' $(BUILD)/tests/scan_skip_flop/scan_shift.log) -eq 1
 
-# CI: the testbench with its mutants beside the flow through global placement and its checks
+# CI: the testbench with its coverage and mutants beside the flow through global placement and its checks
 SIGNOFF_BENCH = $(CURDIR)/build/signoff-bench
 
 .PHONY: bench ci-flow
 bench:
-	signoff run signoff/uplink_dfe.toml --only lock,design,bench,mutants --out $(SIGNOFF_BENCH)
+	signoff run signoff/uplink_dfe.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BENCH)
 
 ci-flow:
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-flipped signoff-early CHECK_STAGE=3_1_global_place

@@ -601,9 +601,21 @@ period. In ``func`` mode the scan ports take the same 550 ps as the core reset.
 Outline
 -------
 
-The outline is fixed at RTL freeze. Until then the floorplan step derives it from
-each synthesis, as shown under Cell area and core size, so the sizes there move
-with the RTL.
+The RTL is frozen at commit 6b158c6 with ``STREAMS`` = 3. Its synthesis (run r05)
+gave 93,630 cells, 17,490 of them flops, and 14,541 um2 of standard cells with the
+scan flops beside the six SRAMs' 8,427 um2. At 56% starting utilization that
+fixes the outline:
+
+==================  =====================  ==========  ======
+outline             width x height (um)    area (um2)  aspect
+==================  =====================  ==========  ======
+core                221.454 x 185.220      41,018      1.196
+die                 225.774 x 189.540      42,793      1.191
+==================  =====================  ==========  ======
+
+The flow takes these sizes from ``flow/stages.mk`` and no longer derives them from
+the synthesized area. After the freeze an RTL change needs a reason from a
+report, a review or a failing test.
 
 References
 ----------

@@ -4,6 +4,10 @@
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.2
 export CORE_MARGIN = 2.16
+# The outline is fixed at the RTL freeze (commit 6b158c6, run r05): 93,630 cells synthesized,
+# 14,541 um2 of cells with scan flops and 8,427 um2 of SRAM at 56% give this core.
+export CORE_WIDTH = 221.454
+export CORE_HEIGHT = 185.220
 export PLACE_SITE = asap7sc7p5t
 
 # SRAM columns: keep-out around each column, logic channel west of it, framer strip along the east edge

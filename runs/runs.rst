@@ -12,4 +12,5 @@ r01    a00b39e + front and ring    synthesis        \-      \-        \-      \-
 r02    8e9fc96                     detailed place   -494    -689,450  26.5    \-        \-     13,556    r02_first_placement.rst
 r03    5047260                     detailed place   +3.2    0         21.8    \-        \-     14,288    r03_placement_setup_repair.rst
 r04    a42c1f9                     detailed place   +29.3   0         26.8    \-        \-     14,459    r04_full_rtl_placement.rst
+r05    6b158c6                     floorplan        \-      \-        \-      \-        \-     14,541    r05_freeze_synthesis.rst
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================

@@ -38,6 +38,12 @@ set core_height [expr {max(sqrt($core_area / $::env(CORE_ASPECT_RATIO)), $column
 set core_height [expr {2 * ceil($core_height / (2 * $row_height)) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 
+# From the RTL freeze on, the outline is fixed and no longer follows the synthesized area.
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+    set core_width $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+}
+
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -28,7 +28,7 @@ commit a42c1f9 (r04) and, for the bench, commit ea00203. The sign-off targets ar
 | PRB rate | one PRB every 130.7 cycles per stream | 38.65 cycles | bench `workload` | met |
 | size | `STREAMS` 3 to 5, nearest 50,000 cells | 3 streams, 90,463 cells after synthesis | r01, r04 | chosen |
 | utilization | 56% at floorplan | 55.99% with scan flops | r04 | met |
-| outline | rectangle, 1:1 to 1.4:1 | core 220.752 x 184.680 um, 1.195 | r04 | met, not frozen |
+| outline | rectangle, 1:1 to 1.4:1, fixed at RTL freeze | core 221.454 x 185.220 um, 1.196 | r05 | met, frozen |
 | SLVT share | at most 32% of cells | 6.8% at placement | r04 | open: not routed |
 | fanout | at most 24 loads on any net, registers cloned | 610 register clones, 974 fanout-tree buffers at placement | r04 | open: not routed |
 | stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 252 ps at placement (r03) | own script | open |
@@ -49,6 +49,12 @@ Closed:
   nine runs, passing with its mutants (CI).
 - The flow through detailed placement on the designed floorplan, with placed
   timing inside the target (r04), scan chains stitched by placement.
+- RTL freeze at commit 6b158c6: `STREAMS` = 3, 93,630 cells after synthesis
+  (r05), core 221.454 x 185.220 um (41,018 um2, aspect 1.196), die 225.774 x
+  189.540 um. The flow takes this outline from `flow/stages.mk`. After the freeze
+  an RTL change needs a reason from a report, a review or a failing test.
+- Coverage of all bench runs: 100% of lines and branches with two exclusions
+  that give their reasons; coverage is part of CI from the freeze on.
 
 Open:
 
@@ -59,7 +65,6 @@ Open:
 - Coverage, gate-level simulation and equivalence, which come with the routed
   netlist.
 - Stage balance: 252 ps at placement in r03, against 150 ps.
-- The outline is not frozen, and the RTL is not frozen.
 
 Known weaknesses:
 
@@ -77,7 +82,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/uplink_dfe.toml --only lock,design,bench,mutants`
+It runs `signoff run signoff/uplink_dfe.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement, then the floorplan check with its two
 bad inputs and `signoff run --early` on the placed database. It took 20 minutes
 on this machine with 8 flow threads.
