@@ -23,7 +23,7 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_COMMAND) DESIGN_CONFIG=$(DESIGN_CONFIG)
 MEASURE = mkdir -p $(BUILD)/logs && env time -f '%e s elapsed, %M kB peak' -o
 
-.PHONY: all synth floorplan place cts route gds views place-report ci check-floorplan check-floorplan-bad check-floorplan-flipped signoff-early FORCE
+.PHONY: all synth floorplan place cts route gds views place-report ci check-floorplan check-floorplan-bad check-floorplan-flipped check-floorplan-chain signoff-early FORCE
 all: place-report
 
 # Stages rerun when the content of their inputs changes, not their dates: each stage's stamp holds
@@ -107,7 +107,8 @@ $(BUILD)/reports/3_place_timing.rpt: $(STAMPS)/3_report.sha
 place-report: $(BUILD)/reports/3_place_timing.rpt
 
 # checks
-# CI stops the flow after global placement; a full run checks the detailed placement.
+# CI stops the flow after global placement and the scan stitching; a full run checks the detailed
+# placement.
 CHECK_STAGE ?= 3_5_detail_place
 CHECK_DB = $(RESULTS)/$(CHECK_STAGE).odb
 CHECK_FLOORPLAN = $(ORFS_COMMAND) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
@@ -128,6 +129,14 @@ check-floorplan-flipped: $(CHECK_DB)
 	! $(CHECK_FLOORPLAN) DESIGN_CONFIG=$(DESIGN_CONFIG) CHECK_DB=$(BUILD)/tests/flipped_sram.odb \
 		RUN_LOG_NAME_STEM=check_floorplan_flipped_sram
 	grep -q '^FAIL  SRAM orientation' $(BUILD)/logs/check_floorplan_flipped_sram.log
+
+check-floorplan-chain: $(CHECK_DB)
+	@mkdir -p $(BUILD)/tests
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/break_scan_chain.tcl RUN_LOG_NAME_STEM=break_scan_chain \
+		CHECK_DB=$(CHECK_DB) BROKEN_DB=$(BUILD)/tests/broken_chain.odb
+	! $(CHECK_FLOORPLAN) DESIGN_CONFIG=$(DESIGN_CONFIG) CHECK_DB=$(BUILD)/tests/broken_chain.odb \
+		RUN_LOG_NAME_STEM=check_floorplan_broken_chain
+	grep -q '^FAIL  scan chains' $(BUILD)/logs/check_floorplan_broken_chain.log
 
 signoff-early: $(CHECK_DB)
 	signoff run signoff/uplink_dfe.toml --early $(CHECK_DB) --out $(BUILD)/signoff-early
@@ -161,7 +170,8 @@ bench:
 	signoff run signoff/uplink_dfe.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BENCH)
 
 ci-flow:
-	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-flipped signoff-early CHECK_STAGE=3_1_global_place
+	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-flipped check-floorplan-chain signoff-early \
+		CHECK_STAGE=3_3_stitch
 
 ci:
 	$(MAKE) -j2 bench ci-flow

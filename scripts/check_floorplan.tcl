@@ -203,7 +203,64 @@ foreach inst [$block getInsts] {
 }
 result [expr {[llength $plain] == 0 && $open_enable == 0}] "scan flops" \
     "$flops flops, without scan: [llength $plain], scan enable open: $open_enable"
-puts "note  scan chains          not judged here: the chains are stitched after placement"
+# scan chains, once stitched: each scan_in reaches its scan_out through SI and QN (and any buffers
+# that repair put in between), every scan flop is in exactly one chain, and no chain ends on a
+# synchronizer's first stage
+
+# The next SI pin or output port that a net reaches, through buffers.
+proc chain_next {net} {
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                return [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [list flop $inst]
+            }
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return [list none ""]
+}
+
+set first_net [[$block findBTerm {scan_in[0]}] getNet]
+if {$first_net eq "NULL" || [lindex [chain_next $first_net] 0] eq "none"} {
+    puts "note  scan chains          not judged: the chains are not stitched yet"
+} else {
+    set chained [dict create]
+    set broken 0
+    set sync_ends 0
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set last ""
+        while {1} {
+            lassign [chain_next $net] kind object
+            if {$kind ne "flop" || [dict exists $chained [$object getName]]} {
+                break
+            }
+            dict set chained [$object getName] $chain
+            set last $object
+            set net [[$object findITerm QN] getNet]
+        }
+        if {$kind ne "port" || [$object getName] ne "scan_out\[$chain\]"} {
+            incr broken
+        } elseif {[string match {*.sync_meta$*} [$last getName]]} {
+            incr sync_ends
+        }
+    }
+    result [expr {$broken == 0 && [dict size $chained] == $flops && $sync_ends == 0}] "scan chains" \
+        "16 chains, [dict size $chained] of $flops flops chained, broken: $broken, ending on a synchronizer: $sync_ends"
+}
 
 if {$failures > 0} {
     puts "check_floorplan: $failures failures"
