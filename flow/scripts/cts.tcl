@@ -30,4 +30,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Hold buffers, antenna fixes and fillers added here need their supply pins on the supply nets.
+global_connect
 save_stage 4_1_cts

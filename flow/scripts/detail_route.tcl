@@ -14,4 +14,6 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     detailed_route {*}$route_args
 }
 
+# Hold buffers, antenna fixes and fillers added here need their supply pins on the supply nets.
+global_connect
 save_stage 5_2_detail_route

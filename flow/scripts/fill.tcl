@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] stage.tcl]
 open_stage 5_2_detail_route
 
 filler_placement $::env(FILL_CELLS)
+
+# Hold buffers, antenna fixes and fillers added after placement need their supply pins on the supply
+# nets.
+global_connect
+require_supplies
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_3_check_placement.rpt
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $::env(REPORTS_DIR)/5_3_grid_$net.rpt

@@ -22,4 +22,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Hold buffers, antenna fixes and fillers added here need their supply pins on the supply nets.
+global_connect
 save_stage 5_1_global_route
