@@ -251,9 +251,10 @@ own-checks-bad: $(OWN_DB) $(OWN_FLOORPLAN_DB)
 # routed database and its netlist. Every part runs, and the target fails afterwards if any did.
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+signoff: views
 	@failed=""; \
 	signoff run signoff/uplink_dfe.toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory own-checks OWN_DB=$(RESULTS)/6_final.odb || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks OWN_DB=$(RESULTS)/6_final.odb OWN_SPEF=$(VIEWS)/uplink_dfe.spef \
+		|| failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || failed="$$failed scan-shift"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

@@ -3,7 +3,10 @@ Runs
 
 One row per run that reached a stage. Slack is at the SS corner in ps, area in
 um2 (cells without macros, at synthesis where the run gives no other figure),
-overflow in global-route edges. r01 ran at four streams, every later run at three.
+overflow in global-route edges, DRC the router's count after detailed routing.
+For r04 the slack and area are sign-off's (extracted parasitics; hold is the worst
+of the SS, TT and FF corners, here at SS). r01 ran at four streams, every later
+run at three.
 
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================
 run    commit                      stage            WNS     TNS       hold    overflow  DRC    area      record
@@ -11,6 +14,6 @@ run    commit                      stage            WNS     TNS       hold    ov
 r01    a00b39e + front and ring    synthesis        \-      \-        \-      \-        \-     17,444    r01_trial_synthesis.rst
 r02    8e9fc96                     detailed place   -494    -689,450  26.5    \-        \-     13,556    r02_first_placement.rst
 r03    5047260                     detailed place   +3.2    0         21.8    \-        \-     14,288    r03_placement_setup_repair.rst
-r04    a42c1f9                     detailed place   +29.3   0         26.8    \-        \-     14,459    r04_full_rtl_placement.rst
+r04    a42c1f9                     GDS, sign-off    +21.0   0         -9.0    0         0      15,962    r04_full_rtl_placement.rst
 r05    6b158c6                     floorplan        \-      \-        \-      \-        \-     14,541    r05_freeze_synthesis.rst
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================

@@ -1,4 +1,5 @@
-# Placement picture of a database: cells coloured by unit, SRAMs, pins, no power grid.
+# Picture of a database: flops coloured by unit, SRAMs, pins, no power grid, signal routing if
+# IMAGE_ROUTING is 1.
 # openroad -gui runs it through gui::show; IMAGE_DB and IMAGE_FILE name the input and the PNG.
 read_db $::env(IMAGE_DB)
 
@@ -32,5 +33,12 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+if {[info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING)} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+}
 save_image -resolution 0.2 $::env(IMAGE_FILE)
 exit

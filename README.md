@@ -8,32 +8,45 @@ floating point one PRB at a time, held in per-stream reorder queues of two SRAMs
 each, and sent to the eCPRI framer in ascending PRB order. This build has three
 streams and six SRAMs.
 
-![Placement of run r04](runs/r04/placement.png)
+![Routed layout of run r04](runs/r04/routed.png)
 
-The design is not signed off. It is placed, with no clock tree or routing yet.
+The design is not signed off. Run r04 took it from synthesis to GDS, and the first
+full sign-off run on it passed 22 checks and failed six, all listed in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/`, and from the testbench at
-commit a42c1f9 (r04) and, for the bench, commit ea00203. The sign-off targets are the specification's, kept in
+Figures come from the runs named, recorded in `runs/`: r04 is the RTL and flow of
+commit a42c1f9 taken to GDS and signed off with the configuration of commit
+464f716, r05 the synthesis of the frozen RTL (6b158c6), and "bench" the testbench
+at commit 73956d0 and later. The sign-off targets are the specification's, kept in
 `signoff/uplink_dfe.limits.toml`.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| core clock at SS | 1.0 GHz, setup met after routing | WNS +29.3 ps at placement (ideal clocks, estimated wires) | r04 | open: not signed off |
-| placed timing | worst setup slack at SS no worse than -50 ps | +29.3 ps, TNS 0 | r04 | met at placement |
-| hold at SS and FF | met after routing | +26.8 ps at SS at placement | r04 | open |
-| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run | bench | met |
+| core clock, setup at SS | 1.0 GHz, every mode and corner | +21.0 ps after extraction | r04 sign-off | met |
+| hold at SS, TT and FF | no negative slack | -9.0 ps at SS (4 endpoints), -2.5 ps at TT, -5.5 ps at FF | r04 sign-off | not met |
+| clock structure | port registers within 50 ps of the mean arrival, clock slew at most 60 ps | 83 of 447 port registers up to 96 ps off, two clock pins at 77.8 ps | r04 sign-off | not met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 1,977 pins over the 0.32 ns slew limit, worst 0.378 ns | r04 sign-off | not met |
+| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 pass | r04 sign-off | met |
+| static IR drop | 3% per rail | not computed: late cells' supply pins on no net | r04 sign-off | not met (flow fixed in 4aa34df) |
+| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r04 gate simulation | met |
 | DDC input rate | one sample per stream every 4.07 cycles, never stalled | 4.069 cycles | bench `workload` | met |
 | PRB rate | one PRB every 130.7 cycles per stream | 38.65 cycles | bench `workload` | met |
-| size | `STREAMS` 3 to 5, nearest 50,000 cells | 3 streams, 90,463 cells after synthesis | r01, r04 | chosen |
-| utilization | 56% at floorplan | 55.99% with scan flops | r04 | met |
+| size | `STREAMS` 3 to 5, nearest 50,000 cells | 3 streams, 93,630 cells after synthesis | r01, r05 | chosen, frozen |
+| utilization | 56% at floorplan | 56.00% with scan flops | r04, own script | met |
 | outline | rectangle, 1:1 to 1.4:1, fixed at RTL freeze | core 221.454 x 185.220 um, 1.196 | r05 | met, frozen |
-| SLVT share | at most 32% of cells | 6.8% at placement | r04 | open: not routed |
-| fanout | at most 24 loads on any net, registers cloned | 610 register clones, 974 fanout-tree buffers at placement | r04 | open: not routed |
-| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 252 ps at placement (r03) | own script | open |
-| static IR drop | 3% per rail | not run | - | open |
-| sign-off | `signoff run` gives SIGNOFF PASS | lock, design, bench and mutants pass; `--early` passes on the global placement | CI | open |
+| SLVT share | at most 32% of cells | 5.69% of 105,519 cells | r04, own script | met |
+| fanout | at most 24 loads on any net, registers cloned | 24 at most, 610 register clones | r04, own script | met |
+| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 244.7 ps (acc_ +40.6, rnd_ +285.3, gain_ +194.5), no `mul_` names | r04, own script | not met |
+| scan | every chain shifts | 16 chains, all pass on the final netlist | r04, own script | met |
+| four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | own script (RTL) | met |
+| power | estimate at the workload | 49.0 mW (typical SRAM view, an estimate) | r04 sign-off | recorded |
+| coverage, mutants | 90% of lines and branches; the mutant bars | 100% and 100%; 30 of 30 and 18 of 20 | CI | met |
+
+The latency target is held on the netlist by the gate-level simulation, in which
+every bench run checks the constant latency. Flat timing across a hierarchy does
+not apply, because the block is flat.
 
 ## What is closed and what is open
 
@@ -47,8 +60,9 @@ Closed:
   `make model`).
 - The RTL of every unit at three streams, and the self-checking testbench with
   nine runs, passing with its mutants (CI).
-- The flow through detailed placement on the designed floorplan, with placed
-  timing inside the target (r04), scan chains stitched by placement.
+- The flow from synthesis to GDS and the hand-off views (`make gds`, `make
+  views`), with scan chains stitched by placement, run once in full (r04), and
+  `make signoff`, which runs the sign-off command and our own scripts.
 - RTL freeze at commit 6b158c6: `STREAMS` = 3, 93,630 cells after synthesis
   (r05), core 221.454 x 185.220 um (41,018 um2, aspect 1.196), die 225.774 x
   189.540 um. The flow takes this outline from `flow/stages.mk`. After the freeze
@@ -58,13 +72,14 @@ Closed:
 
 Open:
 
-- Clock trees, routing, GDS, the hand-off views and the full sign-off in both
-  modes. The stages and `make gds`, `make views` exist; no run has reached GDS
-  yet, and `signoff/pending` does not exist because no full sign-off run has been
-  made.
-- Coverage, gate-level simulation and equivalence, which come with the routed
-  netlist.
-- Stage balance: 252 ps at placement in r03, against 150 ps.
+- Sign-off: hold, clock port skew and slew, electrical slew, IR drop and the
+  recorded figures, as `signoff/pending` lists with their causes. The clock tree
+  spreads the flops' latency over 386 ps, which also costs about 16,000 hold
+  buffers.
+- Stage balance: 244.7 ps on r04 against 150 ps. The frozen RTL takes the reset
+  path off the `acc_` stage and synthesis now keeps the `mul_` names; neither has
+  been routed yet.
+- No routed run of the frozen RTL yet.
 
 Known weaknesses:
 
@@ -73,6 +88,8 @@ Known weaknesses:
   change; nothing else holds the tester to it.
 - r04's netlist names the multiply registers after the adder inputs they feed;
   synthesis is fixed from commit aa30ecb on.
+- The hand-off SDC sources the sign-off tool's `sdc.tcl` for the mean clock
+  arrival, so the chip team needs that file or the numbers it gives.
 - The reorder queue's protocol model predates the queue's restructuring for
   timing; `model/murphi/README.rst` lists where the cycle timing now differs.
 
@@ -83,14 +100,24 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/uplink_dfe.toml --only lock,design,bench,coverage,mutants`
-beside the flow through global placement, then the floorplan check with its two
-bad inputs and `signoff run --early` on the placed database. It took 20 minutes
-on this machine with 8 flow threads.
+beside the flow through global placement, register cloning and scan stitching,
+then the floorplan check (utilization, outline, keep-outs, pin sides, SRAM
+orientation, routing layers, scan flops and chains) with its three bad inputs and
+`signoff run --early` on the stitched database. It took 20 minutes on this
+machine with 8 flow threads (the run at commit 464f716).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`
-(timing at placement in `build/flow/reports/3_place_timing.rpt`), `make model`
-(the protocol models, outside CI, about 9 minutes). Every stage reruns when the
-content of its inputs changes. `build/` may be a link to a cache folder.
+(timing at placement in `build/flow/reports/3_place_timing.rpt`), `make cts`,
+`make route`, `make gds`, `make views` (GDS, LEF, Liberty at SS and FF, netlist,
+SPEF and SDC in `build/flow/results/views/`), `make signoff` (the sign-off
+command, then our own scripts: stage balance, fanout, SLVT share, utilization,
+four-state simulation and scan shift simulation), and `make model` (the protocol
+models, outside CI, about 9 minutes). `make own-checks-bad` and
+`make scan-shift-broken` run our own scripts on their bad inputs. Every stage
+reruns when the content of its inputs changes. `build/` may be a link to a cache
+folder. From synthesis to GDS takes about 2.5 hours on 8 threads (r04), 100
+minutes of it in detailed routing, which needs about 37 GB; the sign-off run takes
+about 21 minutes.
 
 Tools this project needs, all installed on the build machine:
 
