@@ -79,6 +79,10 @@ Open:
 - Stage balance: 244.7 ps on r04 against 150 ps. The frozen RTL takes the reset
   path off the `acc_` stage and synthesis now keeps the `mul_` names; neither has
   been routed yet.
+- The clock structure of the plan is not built yet: the clock still enters on
+  the south edge under the middle of the west part rather than at the south
+  centre, and the SRAM clock pins are not yet hung on the register tree with an
+  early arrival against their hold time.
 - No routed run of the frozen RTL yet.
 
 Known weaknesses:
