@@ -1,7 +1,60 @@
-# Clock trees: one for clk from its south pin, with the stream and SRAM column gates inside it, and
-# one for ring_clk; then the SDC again with propagated clocks, hold and setup repair, legalization
+# Clock trees: one for clk from its pin at the south centre, with the stream and SRAM column gates
+# inside it, and one for ring_clk; then the SDC again with propagated clocks, hold and setup repair
 source [file join [file dirname [info script]] stage.tcl]
 open_stage 3_5_detail_place
+set block [ord::get_db_block]
+
+# Location of an instance's centre, in database units.
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Moves a placed instance so that its centre lands on the given point; legalization follows.
+proc move_centre {inst point} {
+    set box [$inst getBBox]
+    $inst setLocation [expr {[lindex $point 0] - [$box getDX] / 2}] [expr {[lindex $point 1] - [$box getDY] / 2}]
+}
+
+# stream gates at the centre of their bands
+# Each gate roots its band's subtree, so it goes to the mean position of the clock pins it drives.
+foreach inst [$block getInsts] {
+    if {![string match {g_stream?*?.u_stream_gate.u_icg} [$inst getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lassign [centre [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set point [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    move_centre $inst $point
+    puts "[$inst getName] to [lmap value $point {expr {$value / 1000.0}}] um, [llength $xs] clock pins"
+}
+
+# SRAM column gates halfway between the clock pins of their two SRAMs
+foreach inst [$block getInsts] {
+    if {![string match {g_queue?*?.u_reorder_queue.u_sram_gate.u_icg} [$inst getName]]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins [$iterm getBBox]
+        }
+    }
+    lassign $pins first second
+    set x [expr {[$first xMin] - round($::env(MACRO_HALO) * 1000) - 2000}]
+    set y [expr {([$first yMin] + [$second yMin]) / 2}]
+    move_centre $inst [list $x $y]
+    puts "[$inst getName] to [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+}
+detailed_placement
 
 repair_clock_inverters
 clock_tree_synthesis \
@@ -9,7 +62,6 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -balance_levels \
     -repair_clock_nets
 detailed_placement
 
@@ -17,6 +69,135 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# The timer's pin of an instance; database names escape the brackets of bus indices.
+proc timer_pin {inst name} {
+    return [get_pins [string map {\\ {}} [$inst getName]]/$name]
+}
+
+# Rise arrival of the clock at a pin in ps, the latest over the corners loaded.
+proc clock_arrival {pin} {
+    set latest ""
+    foreach vertex [$pin vertices] {
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set arrival [expr {[[$paths next] arrival] * 1e12}]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+        $paths finish
+    }
+    return $latest
+}
+
+# Drivers of one clock tree that can take one more load: instance, arrival and centre of each.
+# TritonCTS builds one tree for the clock gates (its buffers end in the root net's name, clk) and
+# one for the registers (ending in clk_regs).
+proc tree_drivers {root} {
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^(clkbuf|delaybuf)_\[0-9_a-z\]*\[0-9\]_${root}\$" [$inst getName]]} {
+            if {[llength [[[$inst findITerm Y] getNet] getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
+                lappend drivers $inst [clock_arrival [timer_pin $inst Y]] [centre $inst]
+            }
+        }
+    }
+    return $drivers
+}
+
+# Moves a clock pin to the driver whose arrival, plus about 1 ps for every 2 um of wire from it,
+# comes nearest the target, and returns that driver.
+proc rehang {iterm target drivers} {
+    lassign [centre [$iterm getInst]] x y
+    set best ""
+    foreach {driver arrival point} $drivers {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        set cost [expr {abs($arrival + $distance / 2000.0 - $target)}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $driver
+            set best_cost $cost
+        }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    return $best
+}
+
+# Registers that drive the given nets through logic alone.
+proc driving_registers {nets} {
+    set registers {}
+    set visited {}
+    set pending $nets
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            lappend registers $inst
+        } elseif {![[$inst getMaster] isBlock]} {
+            foreach input [$inst getITerms] {
+                if {[$input getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL"} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+report_worst_slack -min
+
+# SRAM clocks ahead of their registers
+# Each SRAM needs 50 ps of hold on its inputs at every corner, and its inputs come from registers
+# beside it. Its column gate moves to the clk tree net whose arrival puts the SRAM clock pins 60 ps
+# ahead of the earliest of those registers at SS (about 35 ps at FF, where the tree is faster), so
+# that hold is met without a chain of buffers on every input. The read side gains the same time.
+set sram_lead 60
+set gate_drivers [tree_drivers clk]
+foreach inst [$block getInsts] {
+    if {![string match {g_queue?*?.u_reorder_queue.u_sram_gate.u_icg} [$inst getName]]} {
+        continue
+    }
+    set gate_arrival [clock_arrival [timer_pin $inst CLK]]
+    set sram_nets {}
+    set sram_arrival 0
+    foreach word {word0 word1} {
+        set sram [$block findInst [string map [list u_sram_gate.u_icg u_sram_$word.u_ram] [$inst getName]]]
+        foreach input [$sram getITerms] {
+            if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getName] ne "clk"} {
+                lappend sram_nets [$input getNet]
+            }
+        }
+        set sram_arrival [expr {max($sram_arrival, [clock_arrival [timer_pin $sram clk]])}]
+    }
+    set earliest ""
+    foreach register [driving_registers $sram_nets] {
+        set arrival [clock_arrival [timer_pin $register CLK]]
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    set target [expr {$earliest - $sram_lead - ($sram_arrival - $gate_arrival)}]
+    set driver [rehang [$inst findITerm CLK] $target $gate_drivers]
+    puts [format "%s: registers from %.1f ps, SRAM clock %.1f ps, gate to %s for %.1f ps" \
+        [$inst getName] $earliest $sram_arrival [$driver getName] $target]
+}
+
+estimate_parasitics -placement
+report_worst_slack -min
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        puts [format "%s clock at %.1f ps" [$inst getName] [clock_arrival [timer_pin $inst clk]]]
+    }
+}
 report_clock_latency -include_internal_latency
 
 # hold at both corners, then setup

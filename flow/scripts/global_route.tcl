@@ -9,8 +9,14 @@ global_route \
     -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt \
     -verbose
 
+# Slew and load repair from the routed wires, with a margin for extraction; the limits are
+# Liberty's (0.32 ns at SS).
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design -slew_margin 20 -cap_margin 10
+
+# The extracted wires of r04 came out up to 9 ps short of hold where the global routes had met the
+# 10 ps margin, so the margin here is twice that.
+repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_MARGIN)}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_antennas
 global_route -start_incremental

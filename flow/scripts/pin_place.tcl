@@ -1,4 +1,4 @@
-# Pin placement by interface: DDC west in stream bands, FFT north, framer east, ring, strobe, clocks, resets and scan south
+# Pin placement by interface: DDC west in stream bands, FFT north, framer east, clock, ring, strobe, resets and scan south
 source [file join [file dirname [info script]] stage.tcl]
 open_stage 2_2_macros
 
@@ -70,11 +70,14 @@ spread_pins [concat fft_bin_valid fft_bin_ready [bus_bits fft_bin_stream*] [bus_
 spread_pins [concat frm_valid frm_ready frm_last [bus_bits frm_carrier*] [bus_bits frm_symbol*] \
     [bus_bits frm_prb*] [bus_bits frm_data*]] east [expr {[$core yMin] + 2000}] [expr {[$core yMax] - 2000}]
 
-# south, around the middle of the west part: scan in, core, ring, scan out
-set centre [expr {([$core xMin] + $boundary) / 2}]
-spread_pins [concat [bus_bits scan_in*] scan_en rst_n sym_strobe clk ring_clk ring_rst_n ring_in_valid \
-    [bus_bits ring_in_data*] ring_out_valid [bus_bits ring_out_data*] [bus_bits scan_out*]] south \
-    [expr {$centre - 30000}] [expr {$centre + 30000}]
+# south: the clock at the core's centre, with scan, resets and strobe west of it and the ring east,
+# short of the first SRAM column and its channel
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+spread_pins [concat [bus_bits scan_in*] [bus_bits scan_out*] scan_en rst_n sym_strobe] south \
+    [expr {$centre - 30000}] [expr {$centre - 1000}]
+spread_pins clk south [expr {$centre - 500}] [expr {$centre + 500}]
+spread_pins [concat ring_clk ring_rst_n ring_in_valid [bus_bits ring_in_data*] ring_out_valid \
+    [bus_bits ring_out_data*]] south [expr {$centre + 1000}] [expr {min($centre + 15000, $boundary)}]
 
 # every port placed
 foreach bterm [$block getBTerms] {
