@@ -23,7 +23,7 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_COMMAND) DESIGN_CONFIG=$(DESIGN_CONFIG)
 MEASURE = mkdir -p $(BUILD)/logs && env time -f '%e s elapsed, %M kB peak' -o
 
-.PHONY: all synth floorplan place cts route gds views place-report ci check-floorplan check-floorplan-bad check-floorplan-flipped check-floorplan-chain signoff-early FORCE
+.PHONY: all synth floorplan place cts route gds views place-report ci check-floorplan check-floorplan-bad check-floorplan-flipped check-floorplan-chain check-floorplan-clock signoff-early FORCE
 all: place-report
 
 # Stages rerun when the content of their inputs changes, not their dates: each stage's stamp holds
@@ -138,6 +138,14 @@ check-floorplan-chain: $(CHECK_DB)
 		RUN_LOG_NAME_STEM=check_floorplan_broken_chain
 	grep -q '^FAIL  scan chains' $(BUILD)/logs/check_floorplan_broken_chain.log
 
+check-floorplan-clock: $(CHECK_DB)
+	@mkdir -p $(BUILD)/tests
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/move_clock_pin.tcl RUN_LOG_NAME_STEM=move_clock_pin \
+		CHECK_DB=$(CHECK_DB) MOVED_DB=$(BUILD)/tests/moved_clock_pin.odb
+	! $(CHECK_FLOORPLAN) DESIGN_CONFIG=$(DESIGN_CONFIG) CHECK_DB=$(BUILD)/tests/moved_clock_pin.odb \
+		RUN_LOG_NAME_STEM=check_floorplan_moved_clock_pin
+	grep -q '^FAIL  clock entry' $(BUILD)/logs/check_floorplan_moved_clock_pin.log
+
 signoff-early: $(CHECK_DB)
 	signoff run signoff/uplink_dfe.toml --early $(CHECK_DB) --out $(BUILD)/signoff-early
 
@@ -170,7 +178,7 @@ bench:
 	signoff run signoff/uplink_dfe.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BENCH)
 
 ci-flow:
-	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-flipped check-floorplan-chain signoff-early \
+	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-flipped check-floorplan-chain check-floorplan-clock signoff-early \
 		CHECK_STAGE=3_3_stitch
 
 ci:

@@ -151,6 +151,11 @@ foreach bterm [$block getBTerms] {
     }
 }
 result [expr {$misplaced == 0}] "pin sides" "ports off their group's edge: $misplaced"
+# The clock enters at the centre of the south edge, where the tree starts.
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_offset [expr {([$clock_box xCenter] - ([$core xMin] + [$core xMax]) / 2) / double($dbu)}]
+result [expr {[side [$block findBTerm clk]] eq "south" && abs($clock_offset) <= 2.0}] "clock entry" \
+    [format "clk %.2f um from the centre of the south edge (target within 2)" $clock_offset]
 set supply_layers [lsort -unique $supply_layers]
 result [expr {$supply_layers eq "M7"}] "supply pins" "on [join $supply_layers {, }] (target M7)"
 set bands_ok 1
