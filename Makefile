@@ -23,7 +23,7 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_COMMAND) DESIGN_CONFIG=$(DESIGN_CONFIG)
 MEASURE = mkdir -p $(BUILD)/logs && env time -f '%e s elapsed, %M kB peak' -o
 
-.PHONY: all synth floorplan place cts route gds views place-report ci check-floorplan check-floorplan-bad check-floorplan-flipped check-floorplan-chain check-floorplan-clock signoff-early FORCE
+.PHONY: all synth floorplan place cts route eco gds views place-report ci check-floorplan check-floorplan-bad check-floorplan-flipped check-floorplan-chain check-floorplan-clock signoff-early FORCE
 all: place-report
 
 # Stages rerun when the content of their inputs changes, not their dates: each stage's stamp holds
@@ -76,17 +76,19 @@ $(eval $(call stage,3_5_detail_place,detail_place,3_4_repair))
 $(eval $(call stage,4_1_cts,cts,3_5_detail_place,$(TWO_CORNERS)))
 $(eval $(call stage,5_1_global_route,global_route,4_1_cts,$(TWO_CORNERS)))
 $(eval $(call stage,5_2_detail_route,detail_route,5_1_global_route,$(TWO_CORNERS)))
-$(eval $(call stage,5_3_fill,fill,5_2_detail_route,$(TWO_CORNERS)))
+$(eval $(call stage,5_3_eco,eco,5_2_detail_route,$(TWO_CORNERS)))
+$(eval $(call stage,5_4_fill,fill,5_3_eco,$(TWO_CORNERS)))
 
 floorplan: $(RESULTS)/2_6_scan.odb
 place: $(RESULTS)/3_5_detail_place.odb
 cts: $(RESULTS)/4_1_cts.odb
 route: $(RESULTS)/5_2_detail_route.odb
+eco: $(RESULTS)/5_3_eco.odb
 
 # GDS, streamed by the flow's KLayout step from the final DEF that the fill stage writes
 gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_3_fill.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/5_4_fill.odb
 	$(MEASURE) $(BUILD)/logs/6_gds.time $(ORFS) do-gds
 
 # hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode

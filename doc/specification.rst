@@ -470,14 +470,16 @@ west    ``ddc_valid``                        1     at 90.5               \-
 north   FFT samples                          98    5.0 to 98.6           0.96 um
 north   bin return                           53    103.6 to 143.6        0.75 um
 east    framer                               147   2.0 to 178.9          1.20 um
-south   scan, resets, strobe, clocks, ring   56    31.8 to 91.8          1.07 um
+south   scan, resets, strobe                 35    82.9 to 111.9         0.83 um
+south   ``clk``                              1     at 112.9              \-
+south   ring                                 20    113.9 to 127.9        0.70 um
 ======  ===================================  ====  ====================  =======
 
 Each stream's DDC pins take the middle half of its third of the west edge. The bin
-return is centred 10.8 um west of column 0, at the east end of the west part, and
-the south group sits under the middle of the west part. Its order from the west is
-``scan_in``, ``scan_en``, ``rst_n``, ``sym_strobe``, ``clk``, ``ring_clk``, the
-ring reset and ring ports, and ``scan_out``.
+return is centred 10.8 um west of column 0, at the east end of the west part.
+``clk`` sits at the centre of the south edge, with ``scan_in``, ``scan_out``,
+``scan_en``, ``rst_n`` and ``sym_strobe`` west of it and the ring clock, reset and
+ports east of it, ending short of column 0's channel.
 
 Tracks over the SRAM columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,23 +510,29 @@ cycle ahead of the multiply.
 Clocking
 --------
 
-The clocks enter on the south edge, under the middle of the west part. One tree
-serves the core, with each stream's clock gate at the root of its band and each
-SRAM column's gate in its channel. ``ring_clk`` has its own small tree in the
-south, around the ring node.
+``clk`` enters at the centre of the south edge. One tree serves the core, with
+each stream's clock gate at the root of its band's subtree and each SRAM column's
+gate in its channel, halfway up the column between the clock pins of its two
+SRAMs. ``ring_clk`` has its own small tree in the south, around the ring node.
 
-The SRAM clock pins are taken off the macro tree and hung on the register tree two
-or three buffer levels above the leaves of their channel, where they see the clock
-early. The reason is the SRAM's 50 ps hold time. With its typical-only view
-derated by 10% that is 55 ps, plus 8 ps of hold uncertainty, while the fastest
-SDFH clock-to-QN at FF is about 27 to 35 ps. Clocked together, every SRAM input
-would miss hold by about 30 to 35 ps. Fixing that with delay cells would take
-about three buffers on each of 138 inputs per SRAM, or some 2,500 buffers in the
-channels. We plan instead an early arrival of at least 40 ps at FF, which is
-roughly 80 ps at SS. The paths into the SRAM lose those 80 ps, which they can
-afford because their registers sit next to the pins, and the read paths gain them
-after the SRAM's 218 ps clock-to-output. The SRAM figures here come from its
-typical-only view and are estimates.
+TritonCTS builds the tree from the pin. It gives every clock gate a subtree of its
+own and balances them against the free-running registers with delay buffers, and
+it places the clock gates itself. Leaf clusters hold at most 20 sinks within 40 um,
+so no clock net drives more than 24 loads, and the clock wires are estimated with
+the RC of M5, where the trunks run.
+
+The SRAM clock pins are clocked early. The reason is the SRAM's 50 ps hold time.
+With its typical-only view derated by 10% that is 55 ps, plus 8 ps of hold
+uncertainty, while the fastest SDFH clock-to-QN at FF is about 27 to 35 ps.
+Clocked together, every SRAM input would miss hold by about 30 to 35 ps, and
+fixing that with delay cells would take about three buffers on each of 138 inputs
+per SRAM, or some 2,500 buffers in the channels. After the tree is built, the flow
+therefore moves each column gate's clock input to the net of the gate tree that
+clocks its SRAMs 60 ps at SS ahead of the earliest register that drives them, which
+is about 35 ps at FF. The paths into the SRAM lose that time, which they can afford
+because their registers sit next to the pins, and the read paths gain it after the
+SRAM's 218 ps clock-to-output. The SRAM figures here come from its typical-only
+view and are estimates.
 
 Power grid and IR drop
 ----------------------

@@ -1,5 +1,6 @@
 # Clock trees: one for clk from its pin at the south centre, with the stream and SRAM column gates
-# inside it, and one for ring_clk; then the SDC again with propagated clocks, hold and setup repair
+# inside it, and one for ring_clk; SRAM clocks moved ahead; then the SDC again with propagated
+# clocks, hold and setup repair
 source [file join [file dirname [info script]] stage.tcl]
 open_stage 3_5_detail_place
 set block [ord::get_db_block]
@@ -10,52 +11,8 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Moves a placed instance so that its centre lands on the given point; legalization follows.
-proc move_centre {inst point} {
-    set box [$inst getBBox]
-    $inst setLocation [expr {[lindex $point 0] - [$box getDX] / 2}] [expr {[lindex $point 1] - [$box getDY] / 2}]
-}
-
-# stream gates at the centre of their bands
-# Each gate roots its band's subtree, so it goes to the mean position of the clock pins it drives.
-foreach inst [$block getInsts] {
-    if {![string match {g_stream?*?.u_stream_gate.u_icg} [$inst getName]]} {
-        continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            lassign [centre [$iterm getInst]] x y
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    set point [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
-    move_centre $inst $point
-    puts "[$inst getName] to [lmap value $point {expr {$value / 1000.0}}] um, [llength $xs] clock pins"
-}
-
-# SRAM column gates halfway between the clock pins of their two SRAMs
-foreach inst [$block getInsts] {
-    if {![string match {g_queue?*?.u_reorder_queue.u_sram_gate.u_icg} [$inst getName]]} {
-        continue
-    }
-    set pins {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend pins [$iterm getBBox]
-        }
-    }
-    lassign $pins first second
-    set x [expr {[$first xMin] - round($::env(MACRO_HALO) * 1000) - 2000}]
-    set y [expr {([$first yMin] + [$second yMin]) / 2}]
-    move_centre $inst [list $x $y]
-    puts "[$inst getName] to [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
-}
-detailed_placement
-
+# TritonCTS places the clock gates itself: each stream gate at the root of its band's subtree and
+# each SRAM column gate in its channel, so they are not placed here.
 repair_clock_inverters
 clock_tree_synthesis \
     -buf_list $::env(CTS_BUF_LIST) \

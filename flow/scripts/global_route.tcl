@@ -13,10 +13,7 @@ global_route \
 # Liberty's (0.32 ns at SS).
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
-
-# The extracted wires of r04 came out up to 9 ps short of hold where the global routes had met the
-# 10 ps margin, so the margin here is twice that.
-repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_MARGIN)}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_antennas
 global_route -start_incremental
