@@ -528,8 +528,10 @@ Clocked together, every SRAM input would miss hold by about 30 to 35 ps, and
 fixing that with delay cells would take about three buffers on each of 138 inputs
 per SRAM, or some 2,500 buffers in the channels. After the tree is built, the flow
 therefore moves each column gate's clock input to the net of the gate tree that
-clocks its SRAMs 60 ps at SS ahead of the earliest register that drives them, which
-is about 35 ps at FF. The paths into the SRAM lose that time, which they can afford
+clocks its SRAMs 60 ps at SS ahead of the earliest register that drives them. Run
+r06 measured 64 to 74 ps at SS but only about 20 ps at FF, where the tree is
+faster, so hold repair still adds some delay on the SRAM inputs at FF. The paths
+into the SRAM lose that time, which they can afford
 because their registers sit next to the pins, and the read paths gain it after the
 SRAM's 218 ps clock-to-output. The SRAM figures here come from its typical-only
 view and are estimates.
