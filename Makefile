@@ -76,8 +76,11 @@ $(eval $(call stage,3_5_detail_place,detail_place,3_4_repair))
 $(eval $(call stage,4_1_cts,cts,3_5_detail_place,$(TWO_CORNERS)))
 $(eval $(call stage,5_1_global_route,global_route,4_1_cts,$(TWO_CORNERS)))
 $(eval $(call stage,5_2_detail_route,detail_route,5_1_global_route,$(TWO_CORNERS)))
+$(eval $(call stage,5_3_fill,fill,5_2_detail_route,$(TWO_CORNERS)))
+
+# An ECO on the routed database against extracted parasitics. Fill does not read it yet: it has
+# not been run on a routed database.
 $(eval $(call stage,5_3_eco,eco,5_2_detail_route,$(TWO_CORNERS)))
-$(eval $(call stage,5_4_fill,fill,5_3_eco,$(TWO_CORNERS)))
 
 floorplan: $(RESULTS)/2_6_scan.odb
 place: $(RESULTS)/3_5_detail_place.odb
@@ -88,7 +91,7 @@ eco: $(RESULTS)/5_3_eco.odb
 # GDS, streamed by the flow's KLayout step from the final DEF that the fill stage writes
 gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_4_fill.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/5_3_fill.odb
 	$(MEASURE) $(BUILD)/logs/6_gds.time $(ORFS) do-gds
 
 # hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode
