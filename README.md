@@ -73,17 +73,23 @@ Closed:
 Open:
 
 - Sign-off: hold, clock port skew and slew, electrical slew, IR drop and the
-  recorded figures, as `signoff/pending` lists with their causes. The clock tree
-  spreads the flops' latency over 386 ps, which also costs about 16,000 hold
-  buffers.
-- Stage balance: 244.7 ps on r04 against 150 ps. The frozen RTL takes the reset
-  path off the `acc_` stage and synthesis now keeps the `mul_` names; neither has
-  been routed yet.
-- The clock structure of the plan is not built yet: the clock still enters on
-  the south edge under the middle of the west part rather than at the south
-  centre, and the SRAM clock pins are not yet hung on the register tree with an
-  early arrival against their hold time.
-- No routed run of the frozen RTL yet.
+  recorded figures, as `signoff/pending` lists with their causes (r04).
+- Stage balance: 244.7 ps on r04 against 150 ps. On the clock-tree database of
+  r06 (estimated wires) the spread is 94.3 ps, with `mul_` +169.4, `acc_` +228.5,
+  `rnd_` +256.5 and `gain_` +162.1 ps; the routed figure is still to come.
+- Run r06 (the frozen RTL with the clock structure below) has been taken through
+  global routing; its detailed routing, GDS and sign-off were still running when
+  this README was written (see `runs/r06_frozen_rtl_routed.rst`).
+- The ECO stage (`make eco`) is written but has not been run on a routed
+  database, so fill still reads the detailed route.
+
+The clock structure of the plan is in the flow from commit 419e475: `clk` enters
+at the centre of the south edge, TritonCTS roots each stream gate's subtree and
+puts each SRAM column gate in its channel, the SRAM clock pins are moved after the
+tree to lead their registers (64 to 74 ps at SS, about 20 ps at FF in r06), and
+`ring_clk` has its own tree. r04's record gave the clk latency a 386 ps spread;
+that figure mixed the FF minimum with the SS maximum. Measured one corner at a
+time in r06, the clk registers arrive within 503 to 650 ps at SS.
 
 Known weaknesses:
 
@@ -92,6 +98,13 @@ Known weaknesses:
   change; nothing else holds the tester to it.
 - r04's netlist names the multiply registers after the adder inputs they feed;
   synthesis is fixed from commit aa30ecb on.
+- Synthesis leaves 3,707 cells whose outputs drive nothing (r06's `1_synth.odb`).
+  Most are inverters from a register's QN to its kept Q wire, which the keep
+  attribute that holds the stage-register names (`flow/scripts/synth_names.tcl`)
+  protects; the rest are unused halves of the filter's carry-select adders.
+- Scan chains are ordered by placement alone, so a chain joins registers of
+  different clock subtrees, and most of the 12,352 hold buffers of r06's tree
+  stage sit on scan inputs.
 - The hand-off SDC sources the sign-off tool's `sdc.tcl` for the mean clock
   arrival, so the chip team needs that file or the numbers it gives.
 - The reorder queue's protocol model predates the queue's restructuring for
@@ -105,10 +118,11 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/uplink_dfe.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement, register cloning and scan stitching,
-then the floorplan check (utilization, outline, keep-outs, pin sides, SRAM
-orientation, routing layers, scan flops and chains) with its three bad inputs and
-`signoff run --early` on the stitched database. It took 20 minutes on this
-machine with 8 flow threads (the run at commit 464f716).
+then the floorplan check (utilization, outline, keep-outs, pin sides, clock
+entry, SRAM orientation, routing layers, scan flops and chains) with its bad inputs and
+`signoff run --early` on the stitched database, and a fourth bad input for the
+clock entry. It took 23 minutes on this machine with 6 flow threads while a
+routing run shared the machine (the run at commit 19b7715).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`
 (timing at placement in `build/flow/reports/3_place_timing.rpt`), `make cts`,
