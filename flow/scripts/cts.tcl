@@ -48,13 +48,28 @@ proc clock_arrival {pin} {
     return $latest
 }
 
-# Drivers of one clock tree that can take one more load: instance, arrival and centre of each.
-# TritonCTS builds one tree for the clock gates (its buffers end in the root net's name, clk) and
-# one for the registers (ending in clk_regs).
+# True when a clock buffer is fed from the clock port through buffers alone, with no clock gate
+# on the way.
+proc ungated {inst} {
+    while {true} {
+        set net [[$inst findITerm A] getNet]
+        if {[llength [$net getBTerms]] > 0} {
+            return true
+        }
+        set inst [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return false
+        }
+    }
+}
+
+# Drivers of the free-running clk tree that can take one more load: instance, arrival and centre
+# of each. TritonCTS names the delay buffers of every subtree after the clock, so a gated subtree's
+# buffers end in _clk too, and only the walk back to the port tells them apart.
 proc tree_drivers {root} {
     set drivers {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp "^(clkbuf|delaybuf)_\[0-9_a-z\]*\[0-9\]_${root}\$" [$inst getName]]} {
+        if {[regexp "^(clkbuf|delaybuf)_\[0-9_a-z\]*\[0-9\]_${root}\$" [$inst getName]] && [ungated $inst]} {
             if {[llength [[[$inst findITerm Y] getNet] getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
                 lappend drivers $inst [clock_arrival [timer_pin $inst Y]] [centre $inst]
             }
