@@ -22,6 +22,9 @@ detailed placement     145 s
 clock trees            443 s       12,352 hold buffers; setup +8.2 ps, hold +5.7 ps
 global routing         1,651 s     no overflow; 2,319 buffers on 1,019 nets for slew,
                                    812 hold buffers; setup +11.0 ps, hold +8.0 ps
+detailed routing       10,876 s    0 violations, 0 antenna violations, 36.8 GB peak
+fill                   194 s       107,741 cells without taps, 16,164 um2
+GDS and views          about 8 min GDS, SPEF, LEF, netlist, Liberty at SS and FF
 =====================  ==========  ==================================================
 
 Clock trees
@@ -71,3 +74,80 @@ chain after the tree so that registers on one leaf net follow one another. Hold
 misses before repair fell from 3,968 to 2,727 for 58% more chain wire (17.3 to
 27.4 mm); ordering the leaf groups by falling arrival gave 2,474 for 3.3 times the
 wire. The worst miss stayed at -105 ps. Neither is in the flow yet.
+
+Global and detailed routing
+---------------------------
+
+The new slew repair at global routing found 1,041 nets over Liberty's slew limit
+with its 20% margin and buffered 1,019 of them (2,319 buffers, 1.2% more area).
+A first version of the stage also repaired hold with a 20 ps margin against the
+global routes: it found 11,339 endpoints and had not finished after 15 minutes on
+one thread, so it was stopped and the margin went back to 10 ps (754 endpoints,
+812 buffers). Global routing used 30% of M2 and M3, 8 to 11% of M4 to M6 and 1.5%
+of M7, with no overflow.
+
+Detailed routing took three hours, against 101 minutes in r04, on 8 threads of the
+same kind of machine. Its eight passes left 27,842, 3,221, 1,918, 54, 10, 7, 7 and
+0 violations, and the antenna check found no violation. The first two passes took
+46 and 57 minutes, where r04's whole run took 101; why this run routed so much
+more slowly was not found.
+
+.. image:: r06/routed.png
+
+Sign-off
+--------
+
+``signoff run signoff/uplink_dfe.toml --record`` on the final database and GDS, in
+the checkout of commit 711292e (the flow of 419e475 with documents only added),
+both modes, every corner, 31 minutes::
+
+    SIGNOFF FAIL uplink_dfe (not signed off): 21 passed; failed: equiv, rtl, grid,
+    ir, electrical, record; open: slack, clocks
+
+    figures: synth_cells=93624 die_area_um2=42793 core_area_um2=41018
+    cell_area_um2=16164 wire_length_um=5.13e+05 power_mw=49.241 period_ns=1
+    setup_slack_ns=0.023954 hold_slack_ns=-0.006305 timed_endpoints=74826
+
+Grid, ir, electrical and record failed only because their pending rows from r04
+no longer had anything under them; the rows are removed. The static drop is 0.54%
+on VDD and 0.53% on VSS (limit 3%), slew and load are within Liberty's limits, and
+``runs/signoff.csv`` now holds the recorded figures.
+
+``equiv`` found a fault of the flow. After the tree, queue 2's SRAM column gate was
+moved onto ``delaybuf_46_clk``, which TritonCTS had put inside stream 1's gate
+subtree, so those two SRAMs are clocked only while stream 1's gate is open. The
+delay buffers of every subtree are named after the clock, and the flow chose
+candidates by name. Commit ae1f7f8 accepts only nets that lead back to the clk
+port through buffers alone. The gate-level simulation passed all 18 runs on this
+netlist and did not show the fault.
+
+``rtl`` reports the same gate, and also cannot match 19 registers of the ring node
+(``core_write_data``, ``answer[1]``, ``status``) to the netlist. The netlist has
+a register ``agc_field`` that the check finds only there, and 16 ``law_pair``
+registers of the gain units are found only in the RTL. r04's RTL passed this
+check; the cause in the frozen RTL's synthesis is not traced yet.
+
+=============  ==================================  ==================================
+check          r04                                 r06
+=============  ==================================  ==================================
+setup at SS    +21.0 ps                            +24.0 ps
+hold           -9.0 ps SS, -2.5 ps TT, -5.5 ps FF  -3.9 ps SS (1 endpoint), TT met,
+                                                   -6.3 ps FF (8 endpoints)
+port skew      83 of 447 over 50 ps, worst 96 ps   20 of 451 at SS, worst 82 ps;
+                                                   4 at TT
+clock slew TT  77.8 ps on 2 pins                   70.4 ps on 2 pins
+slew           1,977 pins over 0.32 ns             none
+IR drop        not computed                        0.54% VDD, 0.53% VSS
+equiv, rtl     pass                                fail (above)
+power          49.0 mW                             49.2 mW (typical SRAM view)
+=============  ==================================  ==================================
+
+Our own scripts on the routed database and its SPEF: stage balance ``mul_``
++193.8, ``acc_`` +231.5, ``rnd_`` +271.1 and ``gain_`` +179.6 ps, a spread of
+91.5 ps (pass, limit 150); fanout 24 at most, 626 register clones, clock nets 23
+at most (pass); SLVT 4.57% of 107,741 cells (pass); utilization 56.02%, aspect
+1.196 (pass); four-state on the RTL (pass). The scan shift simulation passed on
+all 16 chains of the final netlist.
+
+Not run: the ECO stage, which is in the Makefile as ``make eco`` but has not yet
+run on a routed database.
