@@ -11,10 +11,11 @@ streams and six SRAMs.
 ![Routed layout of run r06](runs/r06/routed.png)
 
 The design is not signed off. Run r06 took the frozen RTL from synthesis to GDS
-with the clock structure of the plan, and its sign-off passed 21 checks. Two
-failed on a fault of the flow that is now fixed but not rerun (queue 2's SRAM
-clocks were hung on a gated branch), and hold and the clock checks miss by a few
-ps, all listed in `signoff/pending`.
+with the clock structure of the plan, and its sign-off passed 21 checks.
+Equivalence and the RTL check failed on a fault of the flow that is now fixed but
+not rerun (queue 2's SRAM clocks were hung on a gated branch), and the RTL check
+also cannot match 19 ring-node registers. Hold and the clock checks miss by a few
+ps. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
