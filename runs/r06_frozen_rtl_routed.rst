@@ -149,5 +149,14 @@ at most (pass); SLVT 4.57% of 107,741 cells (pass); utilization 56.02%, aspect
 1.196 (pass); four-state on the RTL (pass). The scan shift simulation passed on
 all 16 chains of the final netlist.
 
-Not run: the ECO stage, which is in the Makefile as ``make eco`` but has not yet
-run on a routed database.
+ECO trial
+---------
+
+The ECO stage's script (``flow/scripts/eco.tcl`` of commit 419e475) was started on
+r06's routed database in a folder of its own, outside the Makefile's chain. Its
+extraction read setup +23.95 ps, as sign-off did, and hold -8.70 ps. It buffered
+6 nets for slew and inserted 571 hold buffers (522 endpoints against the 10 ps
+margin), no setup repair was needed, and 1,123 nets changed. Its detailed
+routing had reached 10% of the first pass after 5 minutes when this record was
+written, so the ECO's result, its routing time and its sign-off are not known,
+and fill still reads the detailed route.

@@ -94,8 +94,10 @@ Open:
   delay buffer inside stream 1's gate subtree. Commit ae1f7f8 fixes the flow; no
   run has been made with it yet. The RTL check also cannot match 19 ring-node
   registers to the netlist; the cause is not traced yet.
-- The ECO stage (`make eco`) is written but has not been run on a routed
-  database, so fill still reads the detailed route.
+- The ECO stage (`make eco`) has not finished on a routed database yet: a trial
+  on r06 repaired 6 slew nets and 522 hold endpoints (571 buffers) against
+  extracted wires and was still routing them when this README was written, so
+  fill still reads the detailed route.
 - r06's stages from pin placement to detailed placement ran on 6 threads and the
   rest on 8, so a rebuild at the Makefile's default of 8 may differ in placement.
 
