@@ -1,7 +1,7 @@
 # uplink_dfe: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                     # ceiling: twice the planned 50,000
+cells = 100000                     # ceiling on the synthesized count; three streams give about 94,000
 
 [limits]
 ir_drop_pct = 3
@@ -120,3 +120,14 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 0.714
 max = 1.4
+
+# outline fixed at RTL freeze: die 225.774 x 189.540 um (core 221.454 x 185.220 um at 56% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 42790
+max = 42797
+
+[[goal]]
+figure = "die_width_um"
+min = 225.77
+max = 225.78
