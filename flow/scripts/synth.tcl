@@ -11,6 +11,11 @@ synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
 yosys rename -wire
+
+# The stage registers are named now, and their cells keep these names through mapping. Their
+# outputs lose the keep that synth_names.tcl set, so that ABC can use QN directly and leaves no
+# inverter on an unread Q wire.
+setattr -unset keep a:stage_name
 opt -purge
 
 # clock gates
@@ -27,6 +32,10 @@ opt
 setundef -zero
 abc {*}$abc_args
 splitnets
+
+# The RTL keeps the carry-select adders' block sums and prefix nodes so that they reach ABC
+# apart. Past ABC the keep only holds on to the bits that nothing reads, so it is dropped here.
+setattr -unset keep w:*
 opt_clean -purge
 
 # ties and port buffers
