@@ -26,7 +26,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # synthesis
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_names.tcl
-export SYNTH_ARGS = -noabc
+# Synthesis reads the ring node's address decode (agc_field) as a ROM, and merging the address
+# register into the ROM's read port puts a new register behind the decode that the RTL check cannot
+# match. -nordff keeps every register out of the read ports.
+export SYNTH_ARGS = -noabc -nordff
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
