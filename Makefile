@@ -10,7 +10,9 @@ DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
 BUILD ?= $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results
 STAMPS := $(BUILD)/stamps
-THREADS ?= 8
+# Every stage runs on the same thread count, since the placer and router repeat their results
+# exactly only at a fixed count.
+override THREADS := 8
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command line. DFFHQx4 is
 # barred because it has no scan twin.
@@ -40,7 +42,7 @@ VERILOG_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 synth: $(RESULTS)/1_synth.odb
 
 $(STAMPS)/1_synth.sha: FORCE
-	$(call refresh_stamp,$(VERILOG_FILES) design.json flow/config.mk flow/scripts/synth.tcl)
+	$(call refresh_stamp,$(VERILOG_FILES) design.json flow/config.mk flow/scripts/synth.tcl flow/scripts/synth_names.tcl)
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sha
 	@mkdir -p $(BUILD)/logs
@@ -48,12 +50,12 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sha
 	$(MEASURE) $(BUILD)/logs/1_synth.time $(ORFS) synth
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 
-# our own stages: name, script, input stage
+# our own stages: name, script, input stage, settings, further scripts
 STAGE_COMMON = flow/scripts/stage.tcl flow/scripts/clusters.tcl flow/stages.mk flow/constraints/uplink_dfe.sdc
 
 define stage
 $(STAMPS)/$(1).sha: $(RESULTS)/$(3).odb FORCE
-	$$(call refresh_stamp,$(RESULTS)/$(3).odb flow/scripts/$(2).tcl $(STAGE_COMMON))
+	$$(call refresh_stamp,$(RESULTS)/$(3).odb flow/scripts/$(2).tcl $(STAGE_COMMON) $(5))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sha
 	$(MEASURE) $(BUILD)/logs/$(1).time $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(1) $(4)
@@ -73,7 +75,8 @@ $(eval $(call stage,3_2_clone,clone_registers,3_1_global_place))
 $(eval $(call stage,3_3_stitch,scan_stitch,3_2_clone))
 $(eval $(call stage,3_4_repair,repair,3_3_stitch))
 $(eval $(call stage,3_5_detail_place,detail_place,3_4_repair))
-$(eval $(call stage,4_1_cts,cts,3_5_detail_place,$(TWO_CORNERS)))
+$(eval $(call stage,4_1_cts,cts,3_5_detail_place,$(TWO_CORNERS),flow/scripts/scan_restitch.tcl))
+$(RESULTS)/4_1_cts.chains: $(RESULTS)/4_1_cts.odb
 $(eval $(call stage,5_1_global_route,global_route,4_1_cts,$(TWO_CORNERS)))
 $(eval $(call stage,5_2_detail_route,detail_route,5_1_global_route,$(TWO_CORNERS)))
 $(eval $(call stage,5_3_fill,fill,5_2_detail_route,$(TWO_CORNERS)))
@@ -175,6 +178,14 @@ scan-shift-broken: $(RESULTS)/3_5_detail_place.odb
 	grep -q '^chain  5 .* FAIL$$' $(BUILD)/tests/scan_skip_flop/scan_shift.log
 	test $$(grep -c ' FAIL$$' $(BUILD)/tests/scan_skip_flop/scan_shift.log) -eq 1
 
+# The restitch must refuse a clock tree with logic in it; the case drives one leaf net from a gate.
+.PHONY: scan-restitch-bad
+scan-restitch-bad: $(RESULTS)/4_1_cts.odb
+	@mkdir -p $(BUILD)/tests
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_clock_from_logic.tcl RUN_LOG_NAME_STEM=scan_clock_from_logic \
+		SCAN_DB=$< RESULTS_DIR=$(BUILD)/tests
+	grep -q 'is driven by' $(BUILD)/logs/scan_clock_from_logic.log
+
 # CI: the testbench with its coverage and mutants beside the flow through global placement and its checks
 SIGNOFF_BENCH = $(CURDIR)/build/signoff-bench
 
@@ -185,6 +196,7 @@ bench:
 ci-flow:
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-flipped check-floorplan-chain check-floorplan-clock signoff-early \
 		CHECK_STAGE=3_3_stitch
+	$(MAKE) own-unloaded OWN_DB=$(RESULTS)/1_synth.odb
 
 ci:
 	$(MAKE) -j2 bench ci-flow
@@ -201,7 +213,7 @@ OWN_FLOORPLAN_DB ?= $(RESULTS)/2_6_scan.odb
 OWN_SPEF ?=
 OWN_BUILD = $(BUILD)/own
 OWN_RUN = $(ORFS) run OWN_DB=$(OWN_DB) OWN_FLOORPLAN_DB=$(OWN_FLOORPLAN_DB) OWN_SPEF=$(OWN_SPEF)
-OWN_CHECKS = own-four-state own-stage-balance own-fanout own-slvt own-utilization
+OWN_CHECKS = own-four-state own-stage-balance own-fanout own-slvt own-utilization own-unloaded
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS)
 
@@ -219,6 +231,9 @@ own-fanout: $(OWN_DB)
 
 own-slvt: $(OWN_DB)
 	$(OWN_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_slvt.tcl RUN_LOG_NAME_STEM=own_slvt
+
+own-unloaded: $(OWN_DB)
+	$(OWN_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_unloaded.tcl RUN_LOG_NAME_STEM=own_unloaded
 
 own-utilization: $(OWN_FLOORPLAN_DB)
 	$(OWN_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_utilization.tcl RUN_LOG_NAME_STEM=own_utilization
@@ -253,6 +268,7 @@ endef
 own-checks-bad: $(OWN_DB) $(OWN_FLOORPLAN_DB)
 	@mkdir -p $(OWN_BUILD)
 	$(call own_bad,gain_stage_far,check_stage_balance,OWN_DB,^FAIL  stage spread .* from gain_ )
+	$(call own_bad,dangling_inverter,check_unloaded,OWN_DB,^FAIL  unloaded outputs)
 	$(call own_bad,clones_merged,check_fanout,OWN_DB,^FAIL  largest fanout)
 	$(call own_bad,slvt_everywhere,check_slvt,OWN_DB,^FAIL  SLVT share)
 	$(call own_bad,floorplan_tall_core,check_utilization,OWN_FLOORPLAN_DB,^FAIL  core aspect ratio)
@@ -269,5 +285,7 @@ signoff: views
 	signoff run signoff/uplink_dfe.toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(RESULTS)/6_final.odb OWN_SPEF=$(VIEWS)/uplink_dfe.spef \
 		|| failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v SCAN_CHAINS=$(RESULTS)/4_1_cts.chains \
+		|| failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory scan-restitch-bad || failed="$$failed scan-restitch-bad"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

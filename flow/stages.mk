@@ -35,10 +35,21 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# clock tree: leaf clusters within the fanout limit, clock wires estimated on M5
+# clock tree: trunk and region drivers of our own, leaf clusters within the fanout limit, clock wires
+# estimated on M5
+export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_REGION_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_REGION_SPAN = 80
+export CTS_REGION_LEAST = 150
+export CTS_HUB_ROOTS = 8
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_DELAY_STEP = 20
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export HOLD_MARGIN = 10
+# Hold repair on the global routes keeps 20 ps, since r06 lost up to 16 ps of hold between the
+# global-route estimate and extraction.
+export ROUTE_HOLD_MARGIN = 20
 export SETUP_MARGIN = 0
 export DETAILED_ROUTE_END_ITERATION = 64

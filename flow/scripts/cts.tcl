@@ -1,6 +1,6 @@
-# Clock trees: one for clk from its pin at the south centre, with the stream and SRAM column gates
-# inside it, and one for ring_clk; SRAM clocks moved ahead; then the SDC again with propagated
-# clocks, hold and setup repair
+# Clock trees: clk from its pin at the south centre through a trunk of our own to one driver per
+# region of the floorplan and to the stream gates, with TritonCTS building the subtree under each;
+# ring_clk by TritonCTS alone; SRAM clocks moved ahead; then hold and setup repair
 source [file join [file dirname [info script]] stage.tcl]
 open_stage 3_5_detail_place
 set block [ord::get_db_block]
@@ -11,9 +11,225 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# TritonCTS places the clock gates itself: each stream gate at the root of its band's subtree and
-# each SRAM column gate in its channel, so they are not placed here.
+# New buffer at a point, between a driving net and a new net of its own; returns the buffer.
+proc add_buffer {name master from x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Halves a list of {item x y} by count, along its longer side, until each part spans at most span
+# (half perimeter, database units) or holds fewer than twice least.
+proc split_points {points span least} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span || [llength $points] < 2 * $least} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_points [lrange $sorted 0 $half-1] $span $least] \
+        [split_points [lrange $sorted $half end] $span $least]]
+}
+
+proc mean_point {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 1]
+        incr y [lindex $point 2]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
 repair_clock_inverters
+
+# Regions
+# Each clk sink outside the stream gates belongs to one region of the floorplan: the west part,
+# each gap east of an SRAM column, and the rows above the columns. A region wider than the span is
+# halved by location. Each region gets one driver at the centre of its sinks, so that no subtree
+# stretches across an SRAM column; TritonCTS cannot place buffers over the SRAMs and otherwise
+# drives the framer strip from the west part.
+set column_edges {}
+set sram_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend column_edges [$box xMin]
+        set sram_top [expr {max($sram_top, [$box yMax])}]
+    }
+}
+set column_edges [lsort -unique -integer $column_edges]
+
+proc slice {x y} {
+    global column_edges sram_top
+    if {$x >= [lindex $column_edges 0] && $y >= $sram_top} {
+        return north
+    }
+    set index 0
+    foreach edge $column_edges {
+        if {$x < $edge} {
+            return $index
+        }
+        incr index
+    }
+    return $index
+}
+
+# Port registers: the first or last register behind a port of the clk domain, through logic only.
+# They get regions of their own per interface, so that the chip sees one clock arrival at every
+# interface.
+proc port_registers {net forward} {
+    set registers {}
+    set visited {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {$forward != [$iterm isInputSignal]} {
+                continue
+            }
+            if {[$master isSequential] || [$master isBlock]} {
+                lappend registers $inst
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {[$other getSigType] eq "SIGNAL" && $forward == [$other isOutputSignal]} {
+                    lappend pending [$other getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+set port_interface [dict create]
+foreach port [$block getBTerms] {
+    set interface [lindex [split [$port getName] _] 0]
+    if {$interface ni {ddc fft frm sym rst}} {
+        continue
+    }
+    foreach register [port_registers [$port getNet] [expr {[$port getIoType] eq "INPUT"}]] {
+        dict set port_interface [$register getName] $interface
+    }
+}
+
+set clk_net [[$block findBTerm clk] getNet]
+set slices [dict create]
+set stream_gates {}
+set sram_gates {}
+foreach iterm [$clk_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    if {[string match {g_stream?*?.u_stream_gate.u_icg} [$inst getName]]} {
+        lappend stream_gates $inst
+        continue
+    }
+    if {[string match {g_queue?*?.u_reorder_queue.u_sram_gate.u_icg} [$inst getName]]} {
+        lappend sram_gates $inst
+        continue
+    }
+    lassign [centre $inst] x y
+    if {[dict exists $port_interface [$inst getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
+        dict lappend slices port_[dict get $port_interface [$inst getName]] [list $iterm $x $y]
+    } else {
+        dict lappend slices [slice $x $y] [list $iterm $x $y]
+    }
+}
+
+set region_span [expr {round($::env(CTS_REGION_SPAN) * [$block getDbUnitsPerMicron])}]
+set roots $stream_gates
+dict for {name points} $slices {
+    set part 0
+    foreach region [split_points $points $region_span $::env(CTS_REGION_LEAST)] {
+        lassign [mean_point $region] x y
+        set driver [add_buffer clk_region_${name}_$part $::env(CTS_REGION_BUFFER) $clk_net $x $y]
+        foreach point $region {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect [output_net $driver]
+        }
+        puts [format "[$driver getName]: %d sinks at (%.1f, %.1f)" [llength $region] \
+            [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        lappend roots $driver
+        incr part
+    }
+}
+detailed_placement
+
+# Trunk
+# A root buffer at the pin drives one buffer at the centre of the subtree roots. That buffer drives
+# the stream gates, whose subtrees are the deepest, and one hub for each group of region drivers.
+# Groups are halved by location down to the hub size.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_buffer [add_buffer clk_trunk_root $::env(CTS_TRUNK_BUFFER) $clk_net \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + 2000}]]
+set region_points {}
+set all_points {}
+foreach root $roots {
+    set input [$root findITerm [expr {$root in $stream_gates ? "CLK" : "A"}]]
+    $input disconnect
+    set point [list $input {*}[centre $root]]
+    lappend all_points $point
+    if {$root ni $stream_gates} {
+        lappend region_points $point
+    }
+}
+set centre_buffer [add_buffer clk_trunk_centre $::env(CTS_TRUNK_BUFFER) [output_net $root_buffer] \
+    {*}[mean_point $all_points]]
+# The SRAM column gates wait on the centre buffer until they are moved ahead below.
+foreach gate [concat $stream_gates $sram_gates] {
+    set input [$gate findITerm CLK]
+    $input disconnect
+    $input connect [output_net $centre_buffer]
+}
+set hub 0
+foreach group [split_points $region_points 0 [expr {$::env(CTS_HUB_ROOTS) / 2 + 1}]] {
+    lassign [mean_point $group] x y
+    set driver [add_buffer clk_trunk_hub_$hub $::env(CTS_TRUNK_BUFFER) [output_net $centre_buffer] $x $y]
+    foreach point $group {
+        [lindex $point 0] connect [output_net $driver]
+    }
+    puts [format "[$driver getName]: %d roots at (%.1f, %.1f)" [llength $group] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr hub
+}
+# Subtrees
+# TritonCTS builds the tree under each region driver, stream gate and clock gate, and the ring_clk
+# tree. The trunk nets are skipped: across the gate hierarchy its own latency balancing chained up
+# to a dozen delay buffers in front of the ungated registers and still left them 150 ps apart.
+set trunk_nets {}
+foreach inst [$block getInsts] {
+    if {[string match clk_trunk_* [$inst getName]]} {
+        lappend trunk_nets [[output_net $inst] getName]
+    }
+}
+set_cts_config -skip_nets $trunk_nets
 clock_tree_synthesis \
     -buf_list $::env(CTS_BUF_LIST) \
     -sink_clustering_enable \
@@ -22,10 +238,6 @@ clock_tree_synthesis \
     -repair_clock_nets
 detailed_placement
 
-# Port budgets count from the built tree from here on.
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
 
 # The timer's pin of an instance; database names escape the brackets of bus indices.
 proc timer_pin {inst name} {
@@ -50,11 +262,11 @@ proc clock_arrival {pin} {
 
 # True when a clock buffer is fed from the clock port through buffers alone, with no clock gate
 # on the way.
-proc ungated {inst} {
+proc ungated {inst root} {
     while {true} {
         set net [[$inst findITerm A] getNet]
         if {[llength [$net getBTerms]] > 0} {
-            return true
+            return [expr {[[lindex [$net getBTerms] 0] getName] eq $root}]
         }
         set inst [[$net getFirstOutput] getInst]
         if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -69,7 +281,7 @@ proc ungated {inst} {
 proc tree_drivers {root} {
     set drivers {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp "^(clkbuf|delaybuf)_\[0-9_a-z\]*\[0-9\]_${root}\$" [$inst getName]] && [ungated $inst]} {
+        if {[regexp {^(clkbuf|delaybuf|clk_trunk_(centre|hub)|clk_region|clk_delay)_?} [$inst getName]] && [ungated $inst $root]} {
             if {[llength [[[$inst findITerm Y] getNet] getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
                 lappend drivers $inst [clock_arrival [timer_pin $inst Y]] [centre $inst]
             }
@@ -125,6 +337,88 @@ proc driving_registers {nets} {
     return [lsort -unique $registers]
 }
 
+# Balance
+# Each subtree root is fed through delay buffers until the mean clock arrival of its registers
+# comes within one buffer delay of the latest subtree's, measured by the timer.
+set ::clock_tree_built 1
+read_constraints
+
+proc subtree_registers {net} {
+    set registers {}
+    if {$net eq "NULL"} {
+        return $registers
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        } elseif {[$master isSequential]} {
+            lappend registers $inst
+        } else {
+            lappend registers {*}[subtree_registers [output_net $inst]]
+        }
+    }
+    return $registers
+}
+
+proc mean_arrival {registers} {
+    set total 0
+    set count 0
+    foreach register $registers {
+        set arrival [clock_arrival [timer_pin $register CLK]]
+        if {$arrival eq ""} {
+            error "no clock arrival at [$register getName]"
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+set balanced {}
+foreach root $roots {
+    set root_registers($root) [subtree_registers [output_net $root]]
+    if {[llength $root_registers($root)] > 0} {
+        lappend balanced $root
+    }
+}
+set delay_step $::env(CTS_DELAY_STEP)
+for {set round 0} {true} {incr round} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set latest 0
+    foreach root $balanced {
+        set root_arrival($root) [mean_arrival $root_registers($root)]
+        set latest [expr {max($latest, $root_arrival($root))}]
+    }
+    set added 0
+    foreach root $balanced {
+        set steps [expr {int(($latest - $root_arrival($root)) / $delay_step)}]
+        puts [format "round %d: %s at %.1f ps, %d delay buffers" $round [$root getName] $root_arrival($root) $steps]
+        if {$round == 3} {
+            continue
+        }
+        set input [$root findITerm [expr {$root in $stream_gates ? "CLK" : "A"}]]
+        lassign [centre $root] x y
+        for {set step 0} {$step < $steps} {incr step} {
+            set from [$input getNet]
+            $input disconnect
+            set delay [add_buffer clk_delay_${round}_[incr ::delay_count] $::env(CTS_DELAY_BUFFER) $from $x $y]
+            $input connect [output_net $delay]
+            incr added
+        }
+    }
+    if {$added == 0} {
+        break
+    }
+    detailed_placement
+}
+estimate_parasitics -placement
+
 report_worst_slack -min
 
 # SRAM clocks ahead of their registers
@@ -172,6 +466,8 @@ foreach inst [$block getInsts] {
 }
 report_clock_latency -include_internal_latency
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # hold at both corners, then setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
@@ -182,6 +478,17 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Worst clock slew at a register's clock pin, for the run record
+set worst_slew 0
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin [get_full_name $pin]
+    }
+}
+puts [format "worst clock pin slew %.1f ps at %s" $worst_slew $worst_slew_pin]
 
 # Hold buffers, antenna fixes and fillers added here need their supply pins on the supply nets.
 global_connect

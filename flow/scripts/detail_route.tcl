@@ -5,6 +5,7 @@ open_stage 5_1_global_route
 set route_args [list \
     -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -drc_report_iter_step 1 \
     -verbose 1]
 detailed_route {*}$route_args
 
