@@ -232,6 +232,12 @@ own-fanout: $(OWN_DB)
 own-slvt: $(OWN_DB)
 	$(OWN_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_slvt.tcl RUN_LOG_NAME_STEM=own_slvt
 
+# clock tree figures for the run records, at one corner
+REPORT_CORNER ?= slow
+clock-tree-report: $(OWN_DB)
+	$(OWN_RUN) RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$(REPORT_CORNER) \
+		REPORT_CORNER=$(REPORT_CORNER)
+
 own-unloaded: $(OWN_DB)
 	$(OWN_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_unloaded.tcl RUN_LOG_NAME_STEM=own_unloaded
 

@@ -362,7 +362,11 @@ the power section for why).
 
 Scan replaces every flop with SDFH, which has only a QN output, and the chains
 invert at every stage. Sixteen chains are stitched by placement, the last one for
-the ring domain, and none ends on the first stage of a synchronizer. LVT is the
+the ring domain, and none ends on the first stage of a synchronizer. Once the
+clock tree is built they are stitched again along it: a walk over the tree takes
+the flops of each leaf net in a row and the nearest branch next, and is cut into
+15 chains of equal length. Neighbours in a chain then share a leaf net or a close
+branch, so that shifting does not need a hold buffer between them. LVT is the
 main threshold, and SLVT is held to at most 32% of cells.
 
 Floorplan
@@ -512,14 +516,30 @@ Clocking
 
 ``clk`` enters at the centre of the south edge. One tree serves the core, with
 each stream's clock gate at the root of its band's subtree and each SRAM column's
-gate in its channel, halfway up the column between the clock pins of its two
-SRAMs. ``ring_clk`` has its own small tree in the south, around the ring node.
+gate in its channel. ``ring_clk`` has its own small tree in the south, around the
+ring node, built by TritonCTS alone.
 
-TritonCTS builds the tree from the pin. It gives every clock gate a subtree of its
-own and balances them against the free-running registers with delay buffers, and
-it places the clock gates itself. Leaf clusters hold at most 20 sinks within 40 um,
-so no clock net drives more than 24 loads, and the clock wires are estimated with
-the RC of M5, where the trunks run.
+The top of the ``clk`` tree is built by our own script from the floorplan. A root
+buffer sits at the pin and drives one buffer at the centre of the core, which
+drives the three stream gates and two hubs. Each hub drives up to eight region
+drivers. The clock sinks outside the stream gates are split into regions of the
+floorplan (the west part, the gap east of each SRAM column, the strip along the
+east edge and the rows above the columns), and a region wider than 80 um is halved
+by location while it holds at least 300 sinks. The port registers of each
+interface (DDC, FFT, framer, symbol strobe and reset) form regions of their own,
+so that the chip sees one clock arrival at every interface. TritonCTS then builds
+the subtree below each region driver and gate, with leaf clusters of at most 20
+sinks within 40 um, so no clock net drives more than 24 loads. The clock wires are
+estimated with the RC of M5, where the trunks run.
+
+The regions differ in size and in the clock gates inside them, so their subtrees
+differ in delay. The script measures the mean clock arrival of the registers below
+every region driver and stream gate with the timer, and puts delay buffers (BUFx4,
+about 20 ps each at SS) in front of the early ones, up to three rounds, until all
+means lie within one buffer delay of the latest. We build the top ourselves
+because TritonCTS, given the whole tree, drove the strip along the east edge from
+a buffer in the west part over 100 um of wire and left the ungated registers up
+to 150 ps apart.
 
 The SRAM clock pins are clocked early. The reason is the SRAM's 50 ps hold time.
 With its typical-only view derated by 10% that is 55 ps, plus 8 ps of hold
