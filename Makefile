@@ -284,11 +284,12 @@ own-checks-bad: $(OWN_DB) $(OWN_FLOORPLAN_DB)
 
 # sign-off: the signoff command on the final database in both modes, then our own scripts on the
 # routed database and its netlist. Every part runs, and the target fails afterwards if any did.
+# RECORD=1 renews runs/signoff.csv from this run's figures.
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 .PHONY: signoff
 signoff: views
 	@failed=""; \
-	signoff run signoff/uplink_dfe.toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/uplink_dfe.toml --out $(SIGNOFF_OUT) $(if $(RECORD),--record) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(RESULTS)/6_final.odb OWN_SPEF=$(VIEWS)/uplink_dfe.spef \
 		|| failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v SCAN_CHAINS=$(RESULTS)/4_1_cts.chains \

@@ -1,7 +1,11 @@
 # Clock tree figures of a database at one corner, for the run records
 source [file join [file dirname [info script]] check_common.tcl]
 set corner $::env(REPORT_CORNER)
-set ::env(LIB_FILES) $::env([string toupper $corner]_LIB_FILES)
+if {$corner eq "typical"} {
+    set ::env(LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+    set ::env(LIB_FILES) $::env([string toupper $corner]_LIB_FILES)
+}
 open_timed $::env(OWN_DB)
 if {$::env(OWN_SPEF) ne ""} {
     read_spef $::env(OWN_SPEF)
@@ -66,6 +70,8 @@ proc statistics {values} {
 }
 
 # registers of each clock
+set worst_slew 0
+set slow_pins 0
 foreach clock {clk ring_clk} {
     set arrivals($clock) {}
     set levels($clock) {}
@@ -80,6 +86,14 @@ foreach inst [$block getInsts] {
     }
     lassign [clock_path [$inst findITerm CLK]] clock level delay
     set arrival [clock_arrival $inst CLK]
+    set slew [get_property [get_pins [string map {\\ {}} [$inst getName]]/CLK] slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin [$inst getName]
+    }
+    if {$slew > 60} {
+        incr slow_pins
+    }
     set register_arrival([$inst getName]) $arrival
     lappend arrivals($clock) $arrival
     lappend levels($clock) $level
@@ -91,6 +105,8 @@ foreach clock {clk ring_clk} {
         [tcl::mathfunc::min {*}$levels($clock)] [tcl::mathfunc::max {*}$levels($clock)] \
         [tcl::mathfunc::max {*}$delay_levels($clock)]]
 }
+
+puts [format "register clock pins: worst slew %.1f ps at %s, %d over 60 ps" $worst_slew $worst_slew_pin $slow_pins]
 
 # clock buffers
 set buffers 0
