@@ -13,7 +13,7 @@ global_route \
 # Liberty's (0.32 ns at SS).
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_antennas
 global_route -start_incremental
