@@ -167,7 +167,9 @@ set region_span [expr {round($::env(CTS_REGION_SPAN) * [$block getDbUnitsPerMicr
 set roots $stream_gates
 dict for {name points} $slices {
     set part 0
-    foreach region [split_points $points $region_span $::env(CTS_REGION_LEAST)] {
+    # A port region is halved down to the span whatever its size, since its registers line an edge.
+    set least [expr {[string match port_* $name] ? 12 : $::env(CTS_REGION_LEAST)}]
+    foreach region [split_points $points $region_span $least] {
         lassign [mean_point $region] x y
         set driver [add_buffer clk_region_${name}_$part $::env(CTS_REGION_BUFFER) $clk_net $x $y]
         foreach point $region {
@@ -281,7 +283,7 @@ proc ungated {inst root} {
 proc tree_drivers {root} {
     set drivers {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(clkbuf|delaybuf|clk_trunk_(centre|hub)|clk_region|clk_delay)_?} [$inst getName]] && [ungated $inst $root]} {
+        if {[regexp {^(clkbuf|delaybuf|clk_region|clk_delay)_} [$inst getName]] && [ungated $inst $root]} {
             if {[llength [[[$inst findITerm Y] getNet] getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
                 lappend drivers $inst [clock_arrival [timer_pin $inst Y]] [centre $inst]
             }
@@ -297,11 +299,17 @@ proc rehang {iterm target drivers} {
     set best ""
     foreach {driver arrival point} $drivers {
         set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance > $::gate_reach} {
+            continue
+        }
         set cost [expr {abs($arrival + $distance / 2000.0 - $target)}]
         if {$best eq "" || $cost < $best_cost} {
             set best $driver
             set best_cost $cost
         }
+    }
+    if {$best eq ""} {
+        error "no free-running clock driver within reach of [[$iterm getInst] getName]"
     }
     $iterm disconnect
     $iterm connect [[$best findITerm Y] getNet]
@@ -419,14 +427,51 @@ for {set round 0} {true} {incr round} {
 }
 estimate_parasitics -placement
 
+# Clock slew
+# A clock buffer whose sinks see more than 55 ps at SS is swapped for the next larger one, up to
+# three rounds; the leaf clusters of TritonCTS leave a few long leaf wires. The limit is 60 ps at
+# every corner, and SS is the slowest.
+set slew_target 55
+set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+for {set round 0} {$round < 3} {incr round} {
+    set resized 0
+    set drivers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $slew_target} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        lappend drivers [[$net getFirstOutput] getInst]
+    }
+    foreach driver [lsort -unique $drivers] {
+        set index [lsearch $sizes [[$driver getMaster] getName]]
+        if {$index >= 0 && $index < [llength $sizes] - 1} {
+            $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+            incr resized
+        }
+    }
+    puts "slew round $round: [llength [lsort -unique $drivers]] drivers over the target, $resized resized"
+    if {$resized == 0} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    report_worst_slack -max
+}
+
 report_worst_slack -min
 
 # SRAM clocks ahead of their registers
 # Each SRAM needs 50 ps of hold on its inputs at every corner, and its inputs come from registers
-# beside it. Its column gate moves to the clk tree net whose arrival puts the SRAM clock pins 60 ps
-# ahead of the earliest of those registers at SS (about 35 ps at FF, where the tree is faster), so
-# that hold is met without a chain of buffers on every input. The read side gains the same time.
-set sram_lead 60
+# beside it. Its column gate moves to a free-running clk net within 40 um whose arrival puts the
+# SRAM clock pins 80 ps ahead of the earliest of those registers at SS, so that hold is met without
+# a chain of buffers on every input. At FF the tree is faster and the lead shrinks to about half;
+# 60 ps left queue 1 16 ps behind its registers at FF in r07's first tree. The trunk buffers are
+# not used, since a gate's wire on them would shift every region below. The read side gains the
+# same time.
+set sram_lead 80
+set gate_reach [expr {40 * [$block getDbUnitsPerMicron]}]
 set gate_drivers [tree_drivers clk]
 foreach inst [$block getInsts] {
     if {![string match {g_queue?*?.u_reorder_queue.u_sram_gate.u_icg} [$inst getName]]} {
