@@ -94,13 +94,23 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_3_fill.odb
 	$(MEASURE) $(BUILD)/logs/6_gds.time $(ORFS) do-gds
 
-# hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode
+# hand-off views: GDS, LEF, Liberty at SS and FF, two netlists, SPEF, scan chains and a stand-alone
+# SDC of each mode, then their checks. VIEWS_RUN names the run in the SDCs. For a final database
+# made elsewhere, make -o $(RESULTS)/6_final.gds views keeps make from rebuilding the stages.
 VIEWS = $(RESULTS)/views
+VIEWS_RUN ?= $(shell git rev-parse --short HEAD)
+VIEWS_SCRIPT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl
 views: $(RESULTS)/6_final.gds
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=6_views_slow VIEW_CORNER=slow
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=6_views_fast VIEW_CORNER=fast
+	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=6_views_slow VIEW_STEP=slow
+	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=6_views_fast VIEW_STEP=fast
+	for corner in slow fast; do for mode in func shift; do \
+		$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=6_views_arrival_$${corner}_$$mode VIEW_STEP=arrival \
+			VIEW_CORNER=$$corner VIEW_MODE=$$mode; \
+	done; done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=6_views_sdc VIEWS_RUN=$(VIEWS_RUN)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/uplink_dfe.gds
-	cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/uplink_dfe.sdc $(VIEWS)/
+	cp $(RESULTS)/3_3_stitch.chains $(VIEWS)/uplink_dfe.chains
+	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=6_views_check VIEW_STEP=check
 
 # timing at placement
 $(STAMPS)/3_report.sha: $(RESULTS)/3_5_detail_place.odb FORCE
