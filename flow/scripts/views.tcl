@@ -5,7 +5,7 @@ set results $::env(RESULTS_DIR)
 set views $results/views
 file mkdir $views
 
-# The frozen die, which the GDS and the LEF must match
+# frozen die
 set die_width [expr {$::env(CORE_WIDTH) + 2 * $::env(CORE_MARGIN)}]
 set die_height [expr {$::env(CORE_HEIGHT) + 2 * $::env(CORE_MARGIN)}]
 
@@ -66,7 +66,7 @@ proc cover {box cuts} {
             lappend free [list $bottom $y1]
         }
 
-        # a free span that continues from the last slab grows that rectangle instead of starting one
+        # spans that continue from the last slab
         set next {}
         foreach span $free {
             if {[dict exists $open $span]} {
@@ -119,6 +119,7 @@ proc result {ok name detail} {
     }
 }
 
+# checks of the written views
 if {$step eq "check"} {
     read_db $results/6_final.odb
     set block [ord::get_db_block]
@@ -133,8 +134,8 @@ if {$step eq "check"} {
         expr {[info exists ::env($name)] ? $::env($name) : $default}
     }
 
-    # GDS: one top cell named after the block, the frozen die as its outline, and every cell
-    # filled but the SRAM, for which the kit has no layout
+    # GDS: top cell, outline, empty cells, fill
+    # The SRAM is the one cell allowed to be empty, because the kit has no layout for it.
     if {"gds" in $checks} {
         set gds [view VIEW_GDS $views/uplink_dfe.gds]
         set python {
@@ -175,8 +176,7 @@ print("empty", " ".join(cell.name for cell in layout.each_cell() if cell.is_empt
         }
     }
 
-    # LEF: every port on the edge and layer of the plan, supply pins equal to the grid's M7 straps,
-    # a cover on M1 to M7 that leaves every pin free, and nothing on M8 or M9
+    # LEF: size, pins by edge and layer, supply straps, cover, M8 and M9
     if {"lef" in $checks} {
         set handle [open [view VIEW_LEF $views/uplink_dfe.lef]]
         set text [read $handle]
@@ -272,8 +272,7 @@ print("empty", " ".join(cell.name for cell in layout.each_cell() if cell.is_empt
         result [expr {$upper == 0}] "LEF M8 and M9 free" "shapes on M8, M9 or their vias: $upper"
     }
 
-    # Liberty: every port, setup and hold at each input, clock to output at each output, clock
-    # pins with their capacitance and tree paths, and the leakage
+    # Liberty: ports, arcs, clock pins, leakage
     if {"liberty" in $checks} {
         foreach lib [view VIEW_LIBS [list $views/uplink_dfe_ss.lib $views/uplink_dfe_ff.lib]] {
             set handle [open $lib]
@@ -328,7 +327,7 @@ print("empty", " ".join(cell.name for cell in layout.each_cell() if cell.is_empt
         }
     }
 
-    # netlists: the block with its ports, and the second one with its supply ports
+    # netlists: port lists
     if {"netlist" in $checks} {
         foreach {file supplies} [list [view VIEW_NETLIST $views/uplink_dfe.v] {} [view VIEW_PG_NETLIST $views/uplink_dfe_pg.v] {VDD VSS}] {
             set handle [open $file]
@@ -342,8 +341,7 @@ print("empty", " ".join(cell.name for cell in layout.each_cell() if cell.is_empt
         }
     }
 
-    # SDCs: each stands alone and reads in a bare OpenSTA session on the netlist and the SS cells
-    # without a message
+    # SDCs: no helper file, clean read in bare OpenSTA
     if {"sdc" in $checks} {
         set netlist [view VIEW_NETLIST $views/uplink_dfe.v]
         foreach sdc [view VIEW_SDCS [list $views/uplink_dfe_func.sdc $views/uplink_dfe_shift.sdc]] {
@@ -441,8 +439,9 @@ set label [dict get {slow ss fast ff} $corner]
 set lib $views/uplink_dfe_$label.lib
 write_timing_model -library_name uplink_dfe_$label -cell_name uplink_dfe $lib
 
-# The model has no leakage and gives the cells' area. We add the block's leakage at this corner, the
-# SRAMs' from their typical view, and give the die as the area.
+# leakage and die area
+# The model has no leakage and gives the cells' area, so we add the leakage at this corner (the
+# SRAMs' from their typical view) and put the die in as the area.
 set leakage [lindex [sta::design_power [sta::cmd_scene]] 2]
 set handle [open $lib]
 set text [read $handle]
@@ -460,7 +459,7 @@ puts -nonewline $handle $text
 close $handle
 puts [format "%s: leakage %.3f mW, area %s um2" $lib [expr {$leakage * 1e3}] $die_area]
 
-# mean clock arrival under the model's conditions, against which the port budgets are compared
+# mean arrival under the model's conditions
 unset_timing_derate
 foreach clock [all_clocks] {
     set name [get_property $clock name]
