@@ -272,15 +272,15 @@ print("empty", " ".join(cell.name for cell in layout.each_cell() if cell.is_empt
         result [expr {$upper == 0}] "LEF M8 and M9 free" "shapes on M8, M9 or their vias: $upper"
     }
 
-    # Liberty: ports, arcs, clock pins, leakage
+    # Liberty: ports, arcs, clock pins, leakage, supply pins
     if {"liberty" in $checks} {
         foreach lib [view VIEW_LIBS [list $views/uplink_dfe_ss.lib $views/uplink_dfe_ff.lib]] {
             set handle [open $lib]
             set text [read $handle]
             close $handle
-            set name [file tail $lib]
+            set label [file tail $lib]
             if {[catch {read_liberty $lib} message]} {
-                result 0 "$name read" $message
+                result 0 "$label read" $message
                 continue
             }
             set pin ""
@@ -318,12 +318,24 @@ print("empty", " ".join(cell.name for cell in layout.each_cell() if cell.is_empt
                 }
             }
             set leakage_ok [regexp {cell_leakage_power\s*:\s*([0-9.eE+-]+)} $text -> leakage]
-            result [expr {[llength $missing] == 0}] "$name ports" "[dict size $ports] ports, faults: [llength $missing]"
+            result [expr {[llength $missing] == 0}] "$label ports" "[dict size $ports] ports, faults: [llength $missing]"
             foreach line [lrange $missing 0 9] {
                 puts "      $line"
             }
-            result [expr {$leakage_ok && $leakage > 0}] "$name leakage" \
+            result [expr {$leakage_ok && $leakage > 0}] "$label leakage" \
                 [expr {$leakage_ok ? [format "%.3f mW" [expr {$leakage * 1e-9}]] : "no cell_leakage_power"}]
+
+            set faults {}
+            foreach bterm [$block getBTerms] {
+                set supply [$bterm getName]
+                if {[$bterm getSigType] in {POWER GROUND} && ([dict exists $arcs $supply]
+                        || ![regexp "pg_pin\\s*\\(\\s*\"?$supply\"?\\s*\\)" $text]
+                        || ![regexp "voltage_map\\s*\\(\\s*$supply\\s*," $text])} {
+                    lappend faults $supply
+                }
+            }
+            set detail [expr {[llength $faults] ? "not supply pins on the voltage map: $faults" : "pg_pin on the voltage map"}]
+            result [expr {[llength $faults] == 0}] "$label supply pins" $detail
         }
     }
 
@@ -454,6 +466,27 @@ set leakage_pw [format %.0f [expr {$leakage * 1e12}]]
 if {![regsub {\n(\s*)area : [0-9.]+ *\n} $text "\n\\1area : $die_area;\n\\1cell_leakage_power : $leakage_pw;\n" text]} {
     error "$lib: no cell area to replace"
 }
+
+# supply pins
+# The model writes VDD and VSS as signal inputs. They become supply pins on a voltage map instead.
+regexp -indices {\n\s*nom_voltage\s*:\s*([0-9.]+);} $text nominal voltage_span
+set voltage [string range $text {*}$voltage_span]
+set maps {}
+foreach bterm [$block getBTerms] {
+    set type [$bterm getSigType]
+    if {$type ni {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    if {![regexp -indices "\n *pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $text span]} {
+        error "$lib: no pin $name to turn into a supply pin"
+    }
+    set pg_type [dict get {POWER primary_power GROUND primary_ground} $type]
+    set text [string replace $text {*}$span "\n    pg_pin (\"$name\") {\n      pg_type : $pg_type;\n      voltage_name : \"$name\";\n    }"]
+    lappend maps [format "  voltage_map (%s, %s);" $name [expr {$type eq "POWER" ? $voltage : 0}]]
+}
+set end [lindex $nominal 1]
+set text "[string range $text 0 $end]\n[join $maps \n][string range $text $end+1 end]"
 set handle [open $lib w]
 puts -nonewline $handle $text
 close $handle
