@@ -1,161 +1,351 @@
 Guanabana-DFE integration notes
 ===============================
 
-``uplink_dfe`` is one flat hard block, instantiated once, with six SRAM macros
-inside. It takes DDC samples on the west edge, sends filtered samples north to the
-FFT, takes the bins back on the north edge and sends compressed PRBs east to the
-framer. Its ports, registers and behaviour are given in the interface
-specification, and its floorplan, clocking and budgets are derived in the
-specification.
+``uplink_dfe`` is one flat hard block with six SRAM macros inside, placed once on
+the chip. Its die is 225.774 by 189.540 um, a core of 221.454 by 185.220 um with a
+margin of 2.16 um on every side. DDC samples enter on the west edge and filtered
+samples leave north to the FFT. The FFT's bins come back on the north edge, and
+compressed PRBs leave east to the framer. The clocks, the resets, the register
+ring and the scan ports are on the south edge. The ports, registers and behaviour
+are specified in the interface specification, and the floorplan, clocking and
+budgets are derived in the specification.
 
-In the first placement (r02) the core was 217.026 by 180.900 um inside a die of
-221.346 by 185.220 um. The flow sizes the core from each synthesis, so the outline
-can still move until it is fixed at RTL freeze, and every power figure below is a
-budget or an estimate, not a measurement.
+Every figure here is from run r06: the frozen RTL (6b158c6) taken to GDS by the
+flow of commit 419e475, with the views written from its final database by the
+``make views`` of commit dbad859. Run r06 is not signed off, and a later run will
+replace these views and figures. Two of its faults matter on the chip. In the r06
+netlist queue 2's two SRAMs are clocked through stream 1's clock gate, a fault of
+the flow that is fixed but not yet rerun, and hold misses by a few ps at FF, at
+``frm_ready`` among other places. The README lists what else is open.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database and puts them in
-``build/views/``:
+``make views`` writes the views into ``build/flow/results/views/`` and checks them
+(log ``build/flow/logs/6_views_check.log``). For a final database made elsewhere,
+``make -o build/flow/results/6_final.gds views`` keeps make from rebuilding the
+stages before it.
 
-=============================  ==============================================
-file                           content
-=============================  ==============================================
-``uplink_dfe.gds``             layout, SRAMs included
-``uplink_dfe.lef``             abstract with pins, M1 to M7 obstructions and
-                               the supply pins on M7
-``uplink_dfe_ss.lib``          timing model at SS, 0.63 V, 100 C
-``uplink_dfe_ff.lib``          timing model at FF, 0.77 V, 0 C
-``uplink_dfe.v``               final netlist, scan chains stitched
-``uplink_dfe.spef``            extracted parasitics (ASAP7 has one RC set)
-``uplink_dfe_func.sdc``        constraints in functional mode
-``uplink_dfe_shift.sdc``       constraints in scan shift mode
-=============================  ==============================================
+=========================  ===================================================  ==========================================
+file                       content                                              checked
+=========================  ===================================================  ==========================================
+``uplink_dfe.gds``         layout streamed from the final database, with its    one top cell ``uplink_dfe``, outline equal
+                           filler and decap cells                               to the die, filler count equal to the
+                                                                                database's
+``uplink_dfe.lef``         abstract with the signal pins, ``VDD`` and ``VSS``   every signal pin on its edge and layer,
+                           on M7 and a cover on M1 to M7                        supply pins equal to the M7 straps, cover
+                                                                                clear of the pins, nothing on M8 or M9
+``uplink_dfe_ss.lib``      timing model at SS (0.63 V, 100 C)                   every port with its arcs, leakage, supply
+                                                                                pins
+``uplink_dfe_ff.lib``      timing model at FF (0.77 V, 0 C)                     as at SS
+``uplink_dfe.v``           final netlist without supply pins, as sign-off       port list
+                           reads it
+``uplink_dfe_pg.v``        final netlist with the supply connections, for the   port list with ``VDD`` and ``VSS``
+                           chip's LVS
+``uplink_dfe.spef``        parasitics of the final database (OpenRCX, one RC    read back by the Liberty and arrival
+                           set for every corner in ASAP7)                       sessions
+``uplink_dfe_func.sdc``    stand-alone constraints, functional mode             sources no file, read by a bare OpenSTA
+                                                                                session on the netlist and the SS cells
+                                                                                without a message
+``uplink_dfe_shift.sdc``   stand-alone constraints, scan shift mode             as for ``func``
+``uplink_dfe.chains``      scan chains with their clock, length, first and      \-
+                           last flop
+=========================  ===================================================  ==========================================
 
-Each Liberty view is written in a session with one corner, from an SDC without the
-port drivers, because the timing model would otherwise count the driver of the
-clock port (about 25 ps) into every arc. The SRAMs inside have only a typical
-view, which sign-off derates by 10% at SS and FF. Any figure that rests on the
-SRAM view, in the Liberty models or in the power numbers, is therefore an
-estimate.
+The kit has no layout for ``fakeram_256x128``, so its six instances refer to an
+empty cell of that name in the GDS, as in the block's own DRC and LVS. The netlist
+without supply pins also holds the filler, decap and tap cells. The kit has no
+Liberty for them, and OpenSTA links them as black boxes, with one warning for each
+cell type.
 
-Ports and timing budgets
-------------------------
+The Liberty models come from OpenSTA's ``write_timing_model`` on the final
+database with its SPEF, one corner per session, because with both corners loaded
+the FF model takes the SS clock-to-output times. Each has setup and hold at every
+input, clock to output at every output as a table over load (1.44 to 92.16 fF), the
+capacitance of every pin, the clock pins' earliest and latest path to a sink, the
+block's leakage, the die as its area, and ``VDD`` and ``VSS`` as supply pins on a
+voltage map. The models assume ideal edges at the pins and no load outside them,
+and they contain no derate, no uncertainty and no minimum clock to output. The
+SRAMs inside have only a typical view, which sign-off derates by 10% at SS and FF.
+The models carry the typical view at both corners, but no port arc passes through
+an SRAM.
 
-Every output is driven from a register. Budgets count from the mean clock arrival
-at the block's registers. Every input, the clocks included, is assumed to be
-driven by ``BUFx4_ASAP7_75t_L``, every output drives 10 fF, and the minimum
-outside delay is 0 everywhere.
+Pins
+----
 
-===========================  ======  ==========  =========================
-interface                    edge    clock       outside delay, max
-===========================  ======  ==========  =========================
-DDC (``ddc_*``)              west    clk         400 ps in
-FFT samples (``fft_out_*``)  north   clk         450 ps out
-FFT bins (``fft_bin_*``)     north   clk         450 ps in and out
-framer (``frm_*``)           east    clk         500 ps in and out
-``sym_strobe``               south   clk         550 ps in
-``rst_n``                    south   clk         550 ps in
-register ring (``ring_*``)   south   ring_clk    4 ns in and out
-scan, shift mode             south   both        2 ns in and out
-scan, functional mode        south   clk         550 ps in and out
-===========================  ======  ==========  =========================
+The pins sit on the die edge, 0.192 um deep, on M4 on the west and east edges and
+on M5 on the north and south edges. Each group is spread evenly in bit order.
+Positions are in um along the edge from the die's south-west corner, as the LEF
+gives them.
 
-The bin return and the framer port are valid and ready interfaces. The DDC has no
-back-pressure, and beats fewer than 4 cycles apart are dropped and flagged.
+======  =====  ======================================  ====  ==================  ==========
+edge    layer  ports                                   pins  position (um)       pitch (um)
+======  =====  ======================================  ====  ==================  ==========
+west    M4     ``ddc_data[31:0]`` (stream 0)           32    18.11 to 48.01      0.96
+west    M4     ``ddc_data[63:32]`` (stream 1)          32    79.84 to 109.74     0.96
+west    M4     ``ddc_valid``                           1     94.76               \-
+west    M4     ``ddc_data[95:64]`` (stream 2)          32    141.56 to 171.47    0.96
+north   M5     ``fft_out_*``                           98    7.69 to 104.70      1.00
+north   M5     ``fft_bin_*``                           53    110.60 to 149.82    0.75
+east    M4     ``frm_*``                               147   4.81 to 184.76      1.23
+south   M5     ``scan_in``, ``scan_out``, ``scan_en``  33    83.29 to 109.84     0.83
+south   M5     ``rst_n``                               1     110.65              \-
+south   M5     ``sym_strobe``                          1     111.47              \-
+south   M5     ``clk``                                 1     112.91              \-
+south   M5     ``ring_clk``                            1     114.25              \-
+south   M5     ``ring_rst_n``, ``ring_in_*``,          19    114.97 to 127.55    0.70
+               ``ring_out_*``
+======  =====  ======================================  ====  ==================  ==========
 
-Clocks
-------
+The chip reaches each pin on its own layer from outside the edge. The cover leaves
+a notch of one spacing beside and behind every signal pin and along every supply
+strap, and covers the rest of M1 to M7 over the whole die. The via layers are not covered, and M8 and M9 carry nothing
+of the block. The block is placed in R0, the orientation in which each group faces
+its neighbour.
 
-==============  ==========  ===========  ===================  ==================
-clock           func        shift        setup uncertainty    hold uncertainty
-==============  ==========  ===========  ===================  ==================
-``clk``         1.0 GHz     200 MHz      30 ps                8 ps
-``ring_clk``    100 MHz     200 MHz      300 ps               8 ps
-==============  ==========  ===========  ===================  ==================
+Clock domains and crossings
+---------------------------
 
-Both clocks enter at the south edge. ``clk`` feeds one tree with a clock gate per
-stream and per SRAM column, and ``ring_clk`` its own small tree around the ring
-node. Setup is signed off at SS and hold at SS and FF.
+``clk`` enters at the centre of the south edge, 0.02 um from the centre of the core,
+and ``ring_clk`` 1.34 um east of it. Inside, ``clk`` feeds one tree with a clock
+gate for each stream and each SRAM column, and ``ring_clk`` feeds its own small tree
+around the ring node. To the chip each clock pin is one load, with the capacitance
+below, behind which the block's tree follows.
 
-``ring_clk`` is asynchronous to ``clk``. Only the register ring's handshake
-crosses between them, through two-flop synchronizers:
+The port budgets count from the mean arrival of the clock at the block's
+registers, so the chip registers at the other end of each port must be clocked at
+that time. The chip's tree must therefore treat the block's clock pin as a sink
+whose insertion delay is that mean arrival, the ideal-edge figure below at the
+chip's corner plus whatever its own driver's slew adds, and balance it against
+the neighbours' sinks. It must not balance against the
+earliest or latest sink inside. The earliest are the SRAM clock pins, which are
+clocked ahead of their registers on purpose, by 64 to 74 ps at SS (see Clocking in
+the specification).
 
-- the write and read request, from the ring node to the core, with address and
-  write data held stable from the request's rise until the node sees the
-  acknowledge or answers ``ERROR``,
-- the acknowledge, back to the ring node, with the read data and status held
-  stable,
-- the core's ready state after a reset, from the core to the ring node,
-- and that ready state as the ring node sees it, echoed back to the core.
+=============================================  ==========  ==========  ============  ============
+figure (ps, capacitance in fF)                 ``clk``     ``clk``     ``ring_clk``  ``ring_clk``
+                                               SS          FF          SS            FF
+=============================================  ==========  ==========  ============  ============
+pin capacitance                                11.71       12.01       11.00         11.31
+mean arrival, ``func``, SDC conditions         469.3       275.2       168.5         97.6
+mean arrival, ``shift``, SDC conditions        490.8       287.1       162.3         94.9
+mean arrival, ideal edge, no derate            447.8       265.7       147.1         88.0
+earliest and latest sink, ideal edge, rising   367 to 566  231 to 326  136 to 157    81 to 93
+=============================================  ==========  ==========  ============  ============
 
-The core starts an access only after the request and the echo have both been
-high for two cycles of ``clk``, so two short core resets in a row cannot make it
-perform a write that the node has already answered ``ERROR``.
+The capacitances and the earliest and latest sink come from the Liberty models.
+The mean arrivals in SDC conditions are the ones that sign-off reports (its clock
+latency of r06 is the 469.3 ps at SS in ``func``) and that the SDC headers list.
+They take the ``BUFx4_ASAP7_75t_L`` driver of the SDC at the clock pin and lie
+midway between the early and the late derated arrival of each register. The ideal-edge means were measured in the same sessions as the Liberty
+models and under their conditions, so they are the ones to use with the models.
+The difference, 21.5 ps at SS, is mostly the driver.
 
-Every other port and path is in one clock domain.
+``ring_clk`` is asynchronous to ``clk``. Only the register ring's request and
+acknowledge handshake crosses between them, through two-flop synchronizers, with
+address and data held stable by the handshake. The SDCs bound each direction to
+one core period without the clock latencies and check no hold across. ``clk`` must
+run at least four times as fast as ``ring_clk``, or the ring's timing in the
+interface specification does not hold. At 1 GHz and 100 MHz the ratio is ten.
+
+Port timing
+-----------
+
+The stand-alone SDCs give every port delay as a number counted from the clock edge
+at the pin. The flow counts each budget from the clock's arrival at the register
+nearest the mean, and once the derates apply OpenSTA takes the late arrival of that
+register for the ``-max`` delays and the early one for the ``-min`` delays. Each
+number adds that arrival to an input's budget or subtracts it from an output's,
+the late one at SS (499.4 ps for ``clk`` in ``func``) and the early one at FF, and
+its comment gives the arithmetic. The SDCs therefore reproduce the flow's port
+timing for setup at SS and for hold at FF. Timed with OpenSTA on the netlist and
+SPEF views, they give the same worst slack as the flow's ``func.sdc`` and
+``shift.sdc`` for every interface, within 1.6 ps, because the two sessions pick
+neighbouring reference registers. Sign-off also checks hold at SS, and no single
+number can serve both corners. At SS the ``-min`` numbers are about 180 ps early,
+so the inputs fail hold by that much and the outputs pass too easily. Setup at FF
+is off the same way, by the difference of the late arrivals. To time those
+corners, take the arrivals for that corner from the SDC's header.
+
+The tables compare the Liberty models with each interface's budget. "Left inside"
+is the specification's figure, the period less the outside delay and the setup
+uncertainty. "Used" is the worst port of the interface counted from the mean
+arrival with ideal edges: the setup time plus the mean arrival for an input, and
+the clock to output at 10 fF less the mean arrival for an output. The hold margin
+of an input is the mean arrival less its hold time and the 8 ps of hold
+uncertainty. The last column is the worst slack of the interface with the derates
+and the port drivers, setup at SS and hold at FF, timed with OpenSTA and the
+flow's ``func.sdc`` on the netlist and SPEF views. The scan budgets are 550 ps in
+``func`` and 2 ns in ``shift``, and the scan rows give the ``func`` case.
+
+Inputs, in ps:
+
+==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
+interface           ports                        outside  left    used  used  hold      hold      SDC slack
+                                                 delay    inside  SS    FF    margin    margin    SS, FF
+                                                                              SS        FF
+==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
+DDC                 ``ddc_valid``, ``ddc_data``  400      570     198   91    73        39        284, 13
+bin return          ``fft_bin_*`` inputs         450      520     164   81    78        31        270, 6
+framer              ``frm_ready``                500      470     231   132   73        21        148, -8
+symbol strobe       ``sym_strobe``               550      420     137   82    84        52        198, 25
+core reset          ``rst_n``                    550      420     284   175   88        43        46, 20
+register ring       ``ring_rst_n``,              4000     5700    576   301   52        34        5059, 28
+                    ``ring_in_*``
+scan, ``clk``       ``scan_in[14:0]``            550      420     168   88    60        22        165, -6
+scan, ``ring_clk``  ``scan_in[15]``              550      9150    68    36    20        7         9035, 3
+==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
+
+Outputs, in ps:
+
+==================  =======================  =======  ======  ====  ====  ===========
+interface           ports                    outside  left    used  used  SDC slack
+                                             delay    inside  SS    FF    SS, FF
+==================  =======================  =======  ======  ====  ====  ===========
+FFT samples         ``fft_out_*``            450      520     197   94    320, 49
+bin return          ``fft_bin_ready``        450      520     199   96    318, 78
+framer              ``frm_*`` outputs        500      470     222   121   245, 54
+register ring       ``ring_out_*``           4000     5700    232   120   5460, 71
+scan, ``clk``       ``scan_out[14:0]``       550      420     275   156   139, 39
+scan, ``ring_clk``  ``scan_out[15]``         550      9150    180   89    8965, 77
+==================  =======================  =======  ======  ====  ====  ===========
+
+In the models the core reset uses the largest share of its inside time, 284 of
+420 ps at SS. The last column shows hold misses at FF on ``frm_ready`` and on the
+scan inputs. Sign-off found -6.3 ps at FF on 8 endpoints in r06, with its own
+extraction, the worst at ``frm_ready``. The models show these ports with small
+positive margins because they have no derates. The slowest input is ``scan_en``,
+whose paths need 781 ps after the mean arrival at SS. The flow gives them five
+core cycles, and the stand-alone SDCs hold ``scan_en`` constant in each mode (see
+Scan).
 
 Resets
 ------
 
-``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are synchronous
-and active low. Their clocks must run while they are held, and each acts 2 cycles
-of its own clock after the port changes. Either may be applied alone and in any
-order, and no power-up sequence between them is required. During a core reset the
-block drops DDC beats and holds ``fft_out_valid``, ``fft_bin_ready`` and
-``frm_valid`` low. The ring node keeps working and answers accesses to core
-registers with an error status, and an access sent 6 or more ``ring_clk`` cycles
-after the core reset ends is performed. A ring reset alone leaves the core running
-with its registers.
+Both resets are synchronous and active low. The block registers each at its pin
+and times it as a synchronous input, ``rst_n`` against ``clk`` with a 550 ps budget
+and ``ring_rst_n`` against ``ring_clk`` with 4 ns, so the chip must drive each one
+synchronous to its own clock. Each clock must run while its reset is held, and
+each reset acts 2 cycles of its own clock after the pin changes.
 
-Three points concern the neighbours. The FFT is not reset with the block, so after
-a core reset each stream drops bins until a new symbol begins. A core reset clears
-every programmed register, and software must reload the coefficients, the AGC
-values and the stream enables. Output samples then start at the first
-``sym_strobe`` with a stream enabled, which also sets the beat parity, so the
-timing block must send a strobe before the FFT expects data.
+No order is required. At power-up the chip holds both resets with both clocks
+running and releases them in any order. A ring access to a core register whose
+first byte is sent after the core reset has ended is always performed. One sent
+earlier may be answered ``ERROR`` and must then be repeated.
 
-Power
------
+Either reset may also be applied alone. A core reset alone clears the datapath,
+the queues and every programmed register, while the ring node keeps running and
+answers accesses to core registers with ``ERROR``. Software must then reload the
+coefficients, the AGC values and the stream enables. The FFT is not reset with the
+block, so each stream drops returned bins until a new symbol begins, and samples
+start again at the first ``sym_strobe`` with a stream enabled. A ring reset alone
+restarts the node and leaves the core running with its registers. A request that
+was open is withdrawn without a response, and a write in it may or may not have
+been performed. Both cases are given in full under Resets in the interface
+specification.
 
-The supply pins ``VDD`` and ``VSS`` are the block's M7 straps. The block routes
-nothing above M7, and M8 and M9 over it are left to the chip grid, which must drop
-its vias onto these straps. Signals use M2 to M7.
+Register ring
+-------------
 
-Static IR drop inside the block is held to 3% per rail, 21 mV at the typical 0.7
-V, measured from the M7 pins with 2 mW added for each SRAM on top of its own view.
-The chip grid's drop down to those pins comes on top of the block's 3%, so the
-chip must budget it as its own share. For the IR check the six SRAMs count about
-13 mW together, 12 mW of it the assumed 2 mW each, and the rest an estimate from
-the typical view with gated clocks. The block's total power comes from the
-workload on the final netlist and has not been measured yet.
+The block is node 1 on the register ring, and its packets and registers are given
+under Register ring and Register map in the interface specification. The chip's
+ring master and software must keep these rules:
+
+- At most one request is open on the ring. A packet that reaches the node while it
+  is still answering is dropped and sets ``RING_ERROR.overrun``.
+- A packet keeps ``ring_in_valid`` high for its 6 bytes in a row. The node passes
+  packets for other nodes on one cycle later.
+- The node is ready for the next request at most 12 ``ring_clk`` cycles after it
+  has taken one.
+- During a core reset the node answers ``ERROR`` for core registers, and nothing is
+  written. Its own registers (``NODE_ID``, ``RING_ERROR``) still answer.
+- Coefficients are written into the idle bank, which then becomes active with a
+  write to ``BANK_SWAP`` at the next symbol. The AGC values are staged and take
+  effect with ``AGC_COMMIT``. Both refuse writes while a change is pending.
+- ``PRB_COUNT`` changes only while no bins are in flight.
 
 Scan
 ----
 
-============  =====  ============================================================
-port          width  use
-============  =====  ============================================================
-``scan_en``   1      1 in shift mode, 0 in functional mode, also opens every
-                     stream clock gate
-``scan_in``   16     chain inputs, chains 0 to 14 on ``clk``, chain 15 on
-                     ``ring_clk``
-``scan_out``  16     chain outputs
-============  =====  ============================================================
+Every flop is a scan flop, stitched into 16 chains by placement. Chains 0 to 14
+shift on ``clk`` and chain 15 on ``ring_clk``. ``uplink_dfe.chains`` lists each chain
+with its first and last flop, and the netlist carries the order.
 
-Scan is full, and every flop is an SDFH, which has only a QN output. The chains
-therefore invert at every stage, and the test program must take the polarity of
-each flop from the stitched netlist. Chains are stitched in placement order, and
-none ends on the first stage of a synchronizer. In the RTL the ``scan_out`` ports
-are tied low and only the final netlist carries the chains. Chain lengths come
-from placement and are not known yet.
+=======  ============  ======  =================================
+chains   clock         flops   ``scan_out`` against ``scan_in``
+=======  ============  ======  =================================
+0 to 5   ``clk``       1,204   same polarity
+6 to 14  ``clk``       1,203   inverted
+15       ``ring_clk``  65      inverted
+=======  ============  ======  =================================
 
-Macros
-------
+The scan flop (SDFH) has only an inverting output, so each flop inverts the bit
+that it passes on, and a chain of odd length returns the pattern inverted. The
+test program takes each flop's polarity from the netlist.
 
-The block contains six ``fakeram_256x128`` SRAMs (256 words of 128 bits), two
-per stream, stacked in three columns on the east side and placed in R0 with their
-pins facing west. Their Liberty view is typical only (0.7 V, 25 C), and their
-timing and power figures are estimates at every corner. No other macro or hard IP
-is used.
+Shift mode is ``scan_en`` at 1 with both clocks at up to 200 MHz, as
+``uplink_dfe_shift.sdc`` times it. A shift runs as follows:
+
+1. Set ``scan_en`` to 1 and wait at least five core cycles (5 ns) before the next
+   clock edge.
+2. Shift the ``clk`` chains and the ``ring_clk`` chain at 5 ns a cycle. In the scan
+   shift simulation they shifted one after the other, with the other clock held
+   low.
+3. Set ``scan_en`` to 0 and wait at least five core cycles before the capture
+   edge.
+
+The five-cycle rule holds for every change of ``scan_en``: no edge of ``clk`` or
+``ring_clk`` may come within five core cycles (5 ns) after it, and ``scan_en`` must
+not change again in that time. The flow times ``scan_en`` paths as five core
+cycles long, and they need 781 ps at SS, more than one cycle. The stand-alone SDCs
+hold ``scan_en`` constant in each mode, so the chip's own SDC must carry that
+exception for the path from its scan controller, and the tester must keep the
+rule. Only the scan shift simulation checks it here.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, 21 of each, 0.544 um
+wide and vertical, from y = 2.151 to 187.389 um. Each net's straps are 10.8 um
+apart, and each ``VDD`` strap lies 0.64 um east of a ``VSS`` strap, from x = 2.888 um
+(``VSS``) to 220.072 um (``VDD``). The block routes nothing above M7.
+
+The chip grid on M8 and M9 must drop vias onto every one of the 42 straps.
+Sign-off feeds each net over its M7 pins, and found a static drop of 0.54% on
+``VDD`` (3.8 mV of 0.7 V) and 0.53% on ``VSS`` at the sustained workload, against a
+limit of 3% per rail. The drop of the chip grid down to the straps comes on top of
+that and is the chip's to budget.
+
+At the sustained workload the block draws 49.2 mW at TT (r06 sign-off, a 45.7 us
+workload simulated on the final netlist with extracted parasitics). Of that,
+13.0 mW is the six SRAMs and 8.2 mW the clock network, and the leakage is 0.9 mW.
+The SRAM share matches the gated estimate in the specification's power section,
+most of which is the 2 mW per SRAM that the specification adds. It rests on the
+SRAMs' typical-only view, so the total is an estimate. The leakage in the Liberty
+models is 1.71 mW at SS and 0.84 mW at FF, the SRAMs' share again from the typical
+view.
+
+Keep-outs
+---------
+
+The block itself needs no halo outside its die. The 2.16 um margin between the
+die and the core holds no cells, only the pins and the wires to them. Over the
+block the chip may use M8 and M9 and nothing below. Each SRAM column has a 1.08 um
+keep-out on its west, east and north sides, which lies inside the block and is
+already under the cover.
+
+What was not run
+----------------
+
+- No chip-level trial. The LEF has not been read by a chip router, the Liberty
+  models have not been used in a chip STA run, and the hand-off SDCs were timed
+  on the block's own netlist only, against the flow's SDCs.
+- No minimum clock to output is in the models, so the hold at the far end of an
+  output is only in the SDC timing. There are no models at TT, no power arcs, and
+  no signal pin names its related supply.
+- The netlist for LVS has not been run through an LVS of our own. The block's LVS
+  in sign-off reads the GDS and the database.
+- Scan capture was not simulated, and no test patterns were generated. The scan
+  shift simulation passed on all 16 chains of the final netlist.
+- The SRAM figures (timing inside, power, leakage) come from a typical-only view
+  and are estimates at every corner.
