@@ -112,8 +112,32 @@ views: $(RESULTS)/6_final.gds
 	done; done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=6_views_sdc VIEWS_RUN=$(VIEWS_RUN)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/uplink_dfe.gds
-	cp $(RESULTS)/3_3_stitch.chains $(VIEWS)/uplink_dfe.chains
+	cp $(RESULTS)/4_1_cts.chains $(VIEWS)/uplink_dfe.chains
 	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=6_views_check VIEW_STEP=check
+
+# The view checks on bad copies of the views: each bad input must bring its own FAIL line.
+.PHONY: views-bad
+views-bad:
+	@mkdir -p $(BUILD)/tests
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/views_pin_on_m5.tcl RUN_LOG_NAME_STEM=views_pin_on_m5 \
+		GOOD_LEF=$(VIEWS)/uplink_dfe.lef BAD_LEF=$(BUILD)/tests/views_pin_on_m5.lef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/views_no_setup.tcl RUN_LOG_NAME_STEM=views_no_setup \
+		GOOD_LIB=$(VIEWS)/uplink_dfe_ss.lib BAD_LIB=$(BUILD)/tests/views_no_setup.lib
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/views_supply_as_input.tcl RUN_LOG_NAME_STEM=views_supply_as_input \
+		GOOD_LIB=$(VIEWS)/uplink_dfe_ss.lib BAD_LIB=$(BUILD)/tests/views_supply_as_input.lib
+	$(PYTHON_EXE) tests/cases/views_tall_outline.py $(BUILD)/tests/views_tall_outline.gds
+	! $(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_bad VIEW_STEP=check VIEW_GDS=$(BUILD)/tests/views_tall_outline.gds \
+		VIEW_LEF=$(BUILD)/tests/views_pin_on_m5.lef \
+		VIEW_LIBS="$(BUILD)/tests/views_no_setup.lib $(BUILD)/tests/views_supply_as_input.lib" \
+		VIEW_PG_NETLIST=$(CURDIR)/tests/cases/views_netlist_without_supplies.v \
+		VIEW_SDCS="$(CURDIR)/tests/cases/views_unmatched_port.sdc $(CURDIR)/tests/cases/views_sourced_helper.sdc"
+	grep -q '^FAIL  GDS outline' $(BUILD)/logs/views_bad.log
+	grep -q '^FAIL  LEF signal pins' $(BUILD)/logs/views_bad.log
+	grep -q '^FAIL  views_no_setup.lib ports' $(BUILD)/logs/views_bad.log
+	grep -q '^FAIL  views_supply_as_input.lib supply pins' $(BUILD)/logs/views_bad.log
+	grep -q '^FAIL  netlist views_netlist_without_supplies.v' $(BUILD)/logs/views_bad.log
+	grep -q '^FAIL  SDC views_unmatched_port.sdc read' $(BUILD)/logs/views_bad.log
+	grep -q '^FAIL  SDC views_sourced_helper.sdc alone' $(BUILD)/logs/views_bad.log
 
 # timing at placement
 $(STAMPS)/3_report.sha: $(RESULTS)/3_5_detail_place.odb FORCE
@@ -305,4 +329,5 @@ signoff: views
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v SCAN_CHAINS=$(RESULTS)/4_1_cts.chains \
 		|| failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory scan-restitch-bad || failed="$$failed scan-restitch-bad"; \
+	$(MAKE) --no-print-directory views-bad || failed="$$failed views-bad"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
