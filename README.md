@@ -11,36 +11,42 @@ streams and six SRAMs.
 ![Routed layout of run r06](runs/r06/routed.png)
 
 The design is not signed off. Run r06 took the frozen RTL from synthesis to GDS
-with the clock structure of the plan, and its sign-off passed 21 checks.
-Equivalence and the RTL check failed on a fault of the flow that is now fixed but
-not rerun (queue 2's SRAM clocks were hung on a gated branch), and the RTL check
-also cannot match 19 ring-node registers. Hold and the clock checks miss by a few
-ps. Every miss is listed in `signoff/pending`.
+and its sign-off passed 21 checks, with misses in equivalence, hold and the clock
+checks. Run r07 rebuilds the frozen RTL from an empty build folder with the fixes
+for those misses: a synthesis that leaves no unused cell and keeps the ring node's
+registers, a clock tree whose top is built by our own script from the floorplan,
+and scan chains restitched along the clock tree. r07 has passed the clock-tree
+stage and is routing; its sign-off has not run yet. Every miss is listed in
+`signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named, recorded in `runs/`: r06 is the frozen RTL
 (6b158c6) taken to GDS by the flow of commit 419e475 and signed off in the
-checkout of commit 711292e, r05 the synthesis of the frozen RTL, and "bench" the
-testbench at commit 73956d0 and later. The sign-off targets are the
-specification's, kept in `signoff/uplink_dfe.limits.toml`; `runs/signoff.csv` holds
-the figures that the sign-off command recorded from r06.
+checkout of commit 711292e; r07 is the same RTL through the flow of commit
+4c8da69, so far up to the clock trees (estimated wires); r05 is the synthesis of
+the frozen RTL, and "bench" the testbench at commit 73956d0 and later. The
+sign-off targets are the specification's, kept in
+`signoff/uplink_dfe.limits.toml`; `runs/signoff.csv` holds the figures that the
+sign-off command recorded from r06.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, every mode and corner | +24.0 ps after extraction | r06 sign-off | met |
 | hold at SS, TT and FF | no negative slack | -3.9 ps at SS (1 endpoint), met at TT, -6.3 ps at FF (8 endpoints) | r06 sign-off | not met |
-| clock structure | port registers within 50 ps of the mean arrival, clock slew at most 60 ps | 20 of 451 port registers up to 82 ps off at SS, two clock pins at 70.4 ps at TT | r06 sign-off | not met |
+| clock port skew | port registers within 50 ps of the mean arrival | 20 of 451 port registers up to 82 ps off at SS (r06 sign-off); at most 38 ps off at SS, TT and FF (r07 tree, estimated wires) | r06 sign-off, r07 | not met in r06 |
+| clock slew | at most 60 ps at every corner | two clock pins at 70.4 ps at TT (r06 sign-off); 57.1 ps at SS, 53.2 ps at TT (r07 tree, estimated wires) | r06 sign-off, r07 | not met in r06 |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | all within | r06 sign-off | met |
-| equivalence, RTL against netlist | every register and macro input equal | queue 2's SRAM clock gate differs (flow fault, fixed in ae1f7f8, not rerun); 19 ring-node registers unmatched | r06 sign-off | not met |
+| equivalence, RTL against netlist | every register and macro input equal | r06: queue 2's SRAM clock gate differs, 19 ring-node registers unmatched; the synthesized netlist of r07's flow matches 17,829 of 17,829 registers and 834 of 834 macro inputs | r06 sign-off, `signoff --only rtl` on r07's synthesis | not met in r06 |
 | DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 pass | r06 sign-off | met |
 | static IR drop | 3% per rail | 0.54% VDD, 0.53% VSS | r06 sign-off | met |
 | latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r06 gate simulation | met |
 | DDC input rate | one sample per stream every 4.07 cycles, never stalled | 4.069 cycles | bench `workload` | met |
 | PRB rate | one PRB every 130.7 cycles per stream | 38.65 cycles | bench `workload` | met |
-| size | `STREAMS` 3 to 5, nearest 50,000 cells | 3 streams, 93,630 cells after synthesis | r01, r05 | chosen, frozen |
-| utilization | 56% at floorplan | 56.02% with scan flops | r06, own script | met |
-| outline | rectangle, 1:1 to 1.4:1, fixed at RTL freeze | core 221.454 x 185.220 um, 1.196 | r05 | met, frozen |
+| size | `STREAMS` 3 to 5, nearest 50,000 cells | 3 streams; 88,701 cells after synthesis (93,630 in r05 and r06) | r07 | chosen, frozen |
+| every cell serves the function | no cell with an unused output | 0 cells on the synthesized netlist (3,650 in r06) | r07, own script | met at synthesis |
+| utilization | 56% at floorplan | 55.19% with scan flops on the frozen outline (56.02% in r06) | r07, own script | not met |
+| outline | rectangle, 1:1 to 1.4:1, fixed at RTL freeze | core 221.454 x 185.220 um, 1.196; die 225.774 x 189.540 um | r05, r07 | met, frozen |
 | SLVT share | at most 32% of cells | 4.57% of 107,741 cells | r06, own script | met |
 | fanout | at most 24 loads on any net, registers cloned | 24 at most, 626 register clones, clock nets 23 at most | r06, own script | met |
 | stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 91.5 ps (mul_ +193.8, acc_ +231.5, rnd_ +271.1, gain_ +179.6) | r06, own script | met |
@@ -58,68 +64,70 @@ not apply, because the block is flat.
 Closed:
 
 - The specification (`doc/specification.rst`), the port and register contract
-  (`doc/interface.rst`), the integration notes and the design review
-  (`doc/design_review.rst`, R1 to R15).
+  (`doc/interface.rst`), the integration notes (`doc/integration.rst`, from r06's
+  views) and the design review (`doc/design_review.rst`, R1 to R15).
 - The bit-exact reference model (`model/dfe_model_pkg.sv`) and two protocol
   models of the register-ring crossing and the reorder queue (`model/murphi/`,
   `make model`).
 - The RTL of every unit at three streams, and the self-checking testbench with
   nine runs, passing with its mutants (CI).
-- The flow from synthesis to GDS and the hand-off views (`make gds`, `make
-  views`), with scan chains stitched by placement, run in full on the frozen RTL
-  (r06), and `make signoff`, which runs the sign-off command and our own scripts.
-- The clock structure of the plan (r06): `clk` enters at the centre of the south
-  edge (checked by the floorplan check), TritonCTS roots each stream gate's
-  subtree and puts each SRAM column gate in its channel, the SRAM clock pins are
-  moved after the tree to lead their registers (64 to 74 ps at SS, about 20 ps at
-  FF), `ring_clk` has its own tree, leaf clusters hold at most 20 sinks (clock
-  nets 23 loads at most), and clock wires are estimated with M5's RC. r04's
-  record gave the clk latency a 386 ps spread; that figure mixed the FF minimum
-  with the SS maximum. Measured one corner at a time in r06, the clk registers
-  arrive within 503 to 650 ps at SS and 295 to 372 ps at FF.
-- Stage balance on the routed database: 91.5 ps (r06).
-- RTL freeze at commit 6b158c6: `STREAMS` = 3, 93,630 cells after synthesis
-  (r05), core 221.454 x 185.220 um (41,018 um2, aspect 1.196), die 225.774 x
-  189.540 um. The flow takes this outline from `flow/stages.mk`. After the freeze
-  an RTL change needs a reason from a report, a review or a failing test.
+- RTL freeze at commit 6b158c6: `STREAMS` = 3, core 221.454 x 185.220 um (41,018
+  um2, aspect 1.196), die 225.774 x 189.540 um. The flow takes this outline from
+  `flow/stages.mk`, and the specification's limits hold the die's area and width
+  as goals. After the freeze an RTL change needs a reason from a report, a review
+  or a failing test.
+- Synthesis leaves no cell whose output drives nothing (`scripts/check_unloaded.tcl`,
+  in CI on the synthesized netlist, with a bad input): the keep attributes that
+  hold the stage-register names are dropped once the register cells are named,
+  and every wire's keep is dropped after mapping. Synthesis runs with `-nordff`,
+  since merging the ring node's address register into the ROM of its address
+  decode created a register (`agc_field`) behind the decode that the RTL check
+  could not match. The synthesized netlist has 88,701 cells (r07).
+- The clock tree from the floorplan (`flow/scripts/cts.tcl`, r07): a root buffer at
+  the `clk` pin, a centre buffer and hubs feed one driver per region of the
+  floorplan, one per interface's port registers, and the three stream gates;
+  TritonCTS builds only the subtrees below them; the script balances the
+  subtrees' mean arrivals with delay buffers measured by the timer, upsizes clock
+  buffers to 55 ps of slew at SS, and moves each SRAM column gate to a nearby
+  free-running net 80 ps ahead of its registers at SS.
+- Scan chains restitched along the clock tree before hold repair
+  (`flow/scripts/scan_restitch.tcl`): hold buffers at the tree stage fell from
+  12,352 (r06) to 5,387 (r07).
+- The hand-off views (`make views`): GDS, abstract LEF with a cover on M1 to M7,
+  Liberty at SS and FF with leakage and supply pins, netlists with and without
+  supplies, SPEF, the chain list and stand-alone SDCs per mode, each checked, with
+  bad inputs (`make views-bad`).
 - Coverage of all bench runs: 100% of lines and branches with two exclusions
   that give their reasons; coverage is part of CI from the freeze on.
 
 Open:
 
-- Sign-off of r06, as `signoff/pending` lists with causes: hold (-3.9 ps at SS,
-  -6.3 ps at FF), clock port skew (20 of 451 port registers, worst 82 ps) and
-  clock slew at TT (70.4 ps on two pins), and equivalence and RTL against netlist.
-  The equivalence fault is the flow's: queue 2's SRAM column gate was hung on a
-  delay buffer inside stream 1's gate subtree. Commit ae1f7f8 fixes the flow; no
-  run has been made with it yet. The RTL check also cannot match 19 ring-node
-  registers to the netlist; the cause is not traced yet.
-- The ECO stage (`make eco`) has not finished on a routed database yet: a trial
-  on r06 repaired 6 slew nets and 522 hold endpoints (571 buffers) against
-  extracted wires and was still routing them when this README was written, so
-  fill still reads the detailed route.
-- r06's stages from pin placement to detailed placement ran on 6 threads and the
-  rest on 8, so a rebuild at the Makefile's default of 8 may differ in placement.
+- r07 is routing. Its sign-off, own scripts and run record follow; until then
+  r06's sign-off and `signoff/pending` stand.
+- Utilization on the frozen outline is 55.19% against 56% +-0.5, since synthesis
+  no longer leaves 3,650 unused cells; the outline is frozen, and no cell is
+  added to reach a size.
+- The ECO stage (`make eco`) is not in the chain. Detailed routing in OpenROAD
+  routes the whole design again after any change (the trial on r06 read all
+  949,400 guides and took 45 minutes for its first pass), so an ECO costs about
+  as much as the first route. Hold is repaired with a 10 ps margin at the tree and
+  at global routing instead.
 
 Known weaknesses:
 
 - The flow's SDC leaves `scan_en` free and gives its paths five core cycles. The
   scan shift simulation asserts that `scan_en` holds for five cycles around each
   change; nothing else holds the tester to it.
-- r04's netlist names the multiply registers after the adder inputs they feed;
-  synthesis is fixed from commit aa30ecb on.
-- Synthesis leaves 3,707 cells whose outputs drive nothing (r06's `1_synth.odb`).
-  Most are inverters from a register's QN to its kept Q wire, which the keep
-  attribute that holds the stage-register names (`flow/scripts/synth_names.tcl`)
-  protects; the rest are unused halves of the filter's carry-select adders.
-- Scan chains are ordered by placement alone, so a chain joins registers of
-  different clock subtrees, and most of the 12,352 hold buffers of r06's tree
-  stage sit on scan inputs.
+- The clock tree of r07 arrives later than r06's: 700 to 830 ps at SS, against 503
+  to 650 ps, with 16 to 26 cells from the pin and 352 delay buffers. Every region
+  is delayed to the deepest subtree, a stream gate's, whose synthesized clock
+  gates drive up to 1,152 flops each, and TritonCTS adds its own delay strings on
+  the trunk nets it is told to skip.
+- In shift mode OpenSTA finds no constrained path from `scan_in[15]` to its first
+  flop; the cause is not traced.
 - The bench did not catch r06's gated SRAM clock (queue 2's SRAMs clocked
   through stream 1's gate): all 18 gate-level runs passed on that netlist, and
   only the equivalence check found it.
-- The hand-off SDC sources the sign-off tool's `sdc.tcl` for the mean clock
-  arrival, so the chip team needs that file or the numbers it gives.
 - The reorder queue's protocol model predates the queue's restructuring for
   timing; `model/murphi/README.rst` lists where the cycle timing now differs.
 
@@ -132,20 +140,26 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/uplink_dfe.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement, register cloning and scan stitching,
 then the floorplan check (utilization, outline, keep-outs, pin sides, clock
-entry, SRAM orientation, routing layers, scan flops and chains) with its bad inputs and
-`signoff run --early` on the stitched database, and a fourth bad input for the
-clock entry. It took 23 minutes on this machine with 6 flow threads while a
-routing run shared the machine (the run at commit 19b7715).
+entry, SRAM orientation, routing layers, scan flops and chains) with its bad inputs,
+`signoff run --early` on the stitched database, a fourth bad input for the clock
+entry, and the unused-cell check on the synthesized netlist. It took 25.5 minutes
+on this machine, 8 flow threads, while a placement run shared the machine (the
+run at commit d0f911e).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`
 (timing at placement in `build/flow/reports/3_place_timing.rpt`), `make cts`,
-`make route`, `make gds`, `make views` (GDS, LEF, Liberty at SS and FF, netlist,
-SPEF and SDC in `build/flow/results/views/`), `make signoff` (the sign-off
-command, then our own scripts: stage balance, fanout, SLVT share, utilization,
-four-state simulation and scan shift simulation), and `make model` (the protocol
+`make route`, `make gds`, `make views` (GDS, LEF, Liberty at SS and FF, netlists,
+SPEF, chain list and stand-alone SDCs in `build/flow/results/views/`, then their
+checks), `make signoff` (the sign-off command, then our own scripts: stage
+balance, fanout, SLVT share, utilization, unused cells, four-state simulation,
+scan shift simulation, and the bad inputs of the restitch and the view checks;
+`RECORD=1` renews `runs/signoff.csv`), `make clock-tree-report` (clock arrival,
+levels, slew, port-register deviation and SRAM lead of a database at one corner,
+`REPORT_CORNER=slow`, `fast` or `typical`), and `make model` (the protocol
 models, outside CI, about 9 minutes). `make own-checks-bad` and
 `make scan-shift-broken` run our own scripts on their bad inputs. Every stage
-reruns when the content of its inputs changes. `build/` may be a link to a cache
+reruns when the content of its inputs changes, and every stage runs on 8 threads,
+the only count at which its results repeat. `build/` may be a link to a cache
 folder. From synthesis to GDS took about 5 hours in r06, three of them in
 detailed routing on 8 threads, which needs about 37 GB (r04 routed in 101
 minutes); the sign-off run takes about 31 minutes.
