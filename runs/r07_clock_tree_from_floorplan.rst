@@ -1,0 +1,140 @@
+r07: a clean netlist, a clock tree from the floorplan and chains along it
+=========================================================================
+
+The frozen RTL (6b158c6) from an empty build folder, every stage on 8 threads,
+through the flow of commit 4c8da69. Synthesis to detailed placement ran with the
+flow of commit 9bd59f4, whose scripts for those stages are the same. The clock
+tree stage ran twice and global routing three times in this build, as described
+below; the database that the run leaves is the one that 4c8da69 rebuilds.
+
+Global routing first ran with a hold margin of 20 ps against the tree stage's
+10 ps. It found 12,695 endpoints below the margin, nearly every endpoint that the
+tree stage had repaired to just over 10 ps, and after 8 minutes on one thread it
+had not finished its first pass, so it was stopped and the margin set back to
+10 ps (commit 8a56fe3). The margin that r06 lost between global routing and
+extraction (up to 16 ps) is therefore still not covered.
+
+=====================  ==========  ==================================================
+stage                  time        result
+=====================  ==========  ==================================================
+synthesis              372 s       88,701 cells (93,630 in r06), 0 with an unused
+                                   output (3,650 in r06)
+floorplan to scan      221 s       utilization 55.19% with scan flops
+global placement       421 s
+register cloning       23 s
+scan stitching         18 s        16 chains by placement
+repair                 73 s
+detailed placement     138 s
+clock trees            739 s       5,387 hold buffers (12,352 in r06); setup +3.3
+                                   ps, hold +3.7 ps, estimated wires
+global routing         1,677 s     no overflow (M2 29.7%, M3 31.3%, M4 10.8%);
+                                   2,401 buffers on 1,059 nets for slew, 630 hold
+                                   buffers (812 in r06); setup +4.2 ps, hold +9.0 ps
+=====================  ==========  ==================================================
+
+Synthesis
+---------
+
+Two synthesis faults of r06 are fixed by settings, with no RTL change.
+
+The stage registers (``mul_``, ``acc_``, ``rnd_``, ``gain_`` and the rest) keep the
+names that the stage-balance check looks for through a keep attribute on their Q
+wires. Kept through mapping, each such wire held an inverter from the flop's QN
+that nothing read, and the RTL's keep on the carry-select adders' block sums held
+on to bits that nothing reads. The keep now goes once ``rename -wire`` has named
+the register cells, and every wire's keep goes after ABC. Our new check
+(``scripts/check_unloaded.tcl``) counts cells with an output that drives nothing:
+
+====================================  ==========  ==========
+netlist                               r06         r07
+====================================  ==========  ==========
+cells after synthesis                 93,630      88,701
+cells with an unused output           3,650       0
+register cells                        17,490      17,489
+====================================  ==========  ==========
+
+r06's 3,650 were 2,494 INVx1, 450 XNOR2, 274 XOR2, 181 AO21, 158 BUFx2 and a few
+others. The stage registers are the same in both (``mul_`` 1,140, ``acc_`` 486,
+``rnd_`` 102, ``gain_`` 726). The README's earlier figure of 3,707 could not be reproduced by this
+count. The check fails on a database with one inverter added
+(``tests/cases/dangling_inverter.tcl``) and runs in CI on the synthesized netlist.
+
+The RTL check could not match 19 registers of the ring node in r06. The ring
+node's address decode (``agc_field`` from ``offset[3:0]``) is read as a ROM, and
+Yosys's ``memory_dff`` merged the address register into the ROM's read port;
+``memory_map`` then built a new register behind the decode::
+
+    Checking read port address `...u_ring_node.$auto$proc_rom.cc:155:do_switch$12713'[0]
+    in module `\uplink_dfe': merged address FF to cell.
+
+The 19 registers that read the decode (``core_write_data``, ``status``,
+``answer[1]``) then read that register, and their next states no longer matched
+the RTL's. ``-nordff`` keeps registers out of memory read ports. With it,
+``signoff run --only rtl`` on the synthesized netlist proves 17,829 of 17,829
+registers and 834 of 834 macro inputs equal to the RTL. The 16 ``law_pair``
+registers that r06's check found only in the RTL are carry bits that are always
+zero and their sum bits, which feed only product bits that nothing reads, so
+synthesis removes them rightly.
+
+The smaller netlist lowers the starting utilization on the frozen outline to
+55.19%, under the 56% +-0.5 of our own check, which is listed in
+``signoff/pending``. The outline stays frozen.
+
+Clock tree
+----------
+
+In r06 TritonCTS built the whole ``clk`` tree. It put its root at the middle of
+the core, balanced the clock-gate subtrees against the free-running registers with
+strings of up to eleven delay buffers, and drove the strip along the east edge
+from a buffer in the west part, since it cannot place buffers over the SRAMs::
+
+    u_framer_out.skid_hold_q[3] ... clkbuf_leaf_160_clk_regs (219.5, 40.2) fo=21
+        driven by clkbuf_4_10__f_clk_regs at (112.8, 68.3)
+
+The top of the tree is now built by ``flow/scripts/cts.tcl`` itself: a root buffer
+at the pin, a buffer at the centre of the core, two hubs, one driver per region of
+the floorplan (the west part, each gap east of an SRAM column, the strip, the rows
+above the columns, halved down to 80 um) and one per group of port registers of
+each interface, and the three stream gates on the centre buffer. TritonCTS builds
+the subtrees below and skips the trunk nets. The timer then measures the mean
+arrival below each root and adds delay buffers in front of the early ones.
+
+Trials on the placement of r06 and r07, each measured on the tree before hold
+repair with estimated wires (``make clock-tree-report``, one corner per session):
+
+=====  ===========================================  ===============  ======  ==========  ============  =======  ============
+trial  tree                                         clk registers    sd      port regs   slew TT       delay    SRAM lead
+                                                    at SS, ps        ps      worst, ps   worst, ps     buffers  at FF, ps
+=====  ===========================================  ===============  ======  ==========  ============  =======  ============
+r06    TritonCTS from the pin                       503 to 650       34.9    82 (a)      70.4 (a)      138      about 20
+E2     region drivers as sinks of TritonCTS's tree  496 to 735       \-      137         \-            \-       \-
+E6     own trunk, TritonCTS on the root nets only   see (b)          \-      \-          \-            \-       \-
+E9     own trunk and port regions, trunk skipped    706 to 806       16.1    29          \-            301      \-
+r07 1  E9 on r07's placement                        720 to 825       15.6    43          94.8 (10)     306      -16
+E11    plus port regions halved, TritonCTS's trunk  687 to 843       30.8    42          61.2 (2)      500      21
+       delays taken out, SRAM gates within 40 um
+E12    E11 with leaf clusters of 16 within 25 um    696 to 834       26.9    39          81.3 (3)      489      18
+E13    r07 1 plus port regions halved, clock        700 to 830       22.4    38          53.2 (0)      352      4
+       buffers upsized to 55 ps, SRAM gates within
+       40 um and 80 ps ahead
+=====  ===========================================  ===============  ======  ==========  ============  =======  ============
+
+The figures marked (a) are r06's sign-off's, with extracted wires. E2, E6 and E9 ran on r06's
+placement, the others on r07's. In brackets, the clock pins over 60 ps. E2 was
+read with an earlier probe that mixed in the ``ring_clk`` registers, so it has no
+standard deviation. In E6 (b) the nested clock gates' nets were left unbuilt,
+and one synthesized gate drove 1,153 flops directly, so its arrivals mean nothing.
+
+E13 became r07's tree. The first tree of r07 (the settings of E9) was built in
+this run and replaced after its report showed ten clock pins over 60 ps at TT,
+the worst at the DDC port region of 97 sinks along the whole west edge, and
+queue 1's SRAMs 16 ps behind their registers at FF, because the rehang had put
+their gate on a trunk net. Taking TritonCTS's delay strings off the trunk (E11)
+did not lower the insertion delay: the deepest subtrees, those of the stream
+gates, arrive at about 600 ps by themselves, since the synthesized clock gates
+inside them drive up to 1,152 flops each, and every other root is delayed to
+them.
+
+The tree meets the port-skew and slew limits with margin on estimated wires, and
+its spread of 130 ps at SS is near the 100 ps aimed at, but it arrives later than
+r06's and has more levels (16 to 26 cells from the pin) and more delay buffers.
