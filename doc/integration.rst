@@ -267,8 +267,9 @@ ring master and software must keep these rules:
 Scan
 ----
 
-Every flop is a scan flop, stitched into 16 chains by placement. Chains 0 to 14
-shift on ``clk`` and chain 15 on ``ring_clk``. ``uplink_dfe.chains`` lists each chain
+Every flop is a scan flop, stitched into 16 chains. Chains 0 to 14 shift on
+``clk`` and are stitched along the clock tree, so that neighbours share a leaf
+clock net; chain 15 shifts on ``ring_clk``. ``uplink_dfe.chains`` lists each chain
 with its first and last flop, and the netlist carries the order.
 
 =======  ============  ======  =================================
