@@ -138,3 +138,28 @@ them.
 The tree meets the port-skew and slew limits with margin on estimated wires, and
 its spread of 130 ps at SS is near the 100 ps aimed at, but it arrives later than
 r06's and has more levels (16 to 26 cells from the pin) and more delay buffers.
+
+Detailed routing
+----------------
+
+Detailed routing started at 18:46 on 8 threads. Pin access took 9.5 minutes and
+read 901,134 guides (946,238 in r06). The first pass took 43 minutes and left
+27,508 violations, against 46 minutes and 27,842 in r06::
+
+    [INFO DRT-0199]   Number of violations = 27508.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0   1263      0    236      0     89      0     14      0      0      0      2
+    Metal Spacing      224    553      0   1578      0    212      0    187      0      5      0      5
+    Recheck             21   5792      0   3650      0    787      0    119      0      7      0      0
+    Short                0   2338     72    571     37    137     47    155      2     13      0      5
+    eolKeepOut           0   7410      0    880      0    534      0     60      0      0      0      6
+    [INFO DRT-0267] cpu time = 05:35:04, elapsed time = 00:43:24, memory = 31511.75 (MB), peak = 32596.62 (MB)
+
+The kinds and layers of the violations are those of r06 within a few percent,
+although r07 has about 7,100 fewer hold buffers and 4,900 fewer cells after synthesis, so neither the
+hold-buffer clusters nor the unused cells were what made r06's passes long. Nine
+tenths of the violations are on M2 and M3 (end-of-line keep-outs, shorts and
+rechecks), where the pins of the standard cells are reached. Memory grows through
+the first pass from 3.9 GB to 31.5 GB, as in r06. Where the violations lie is not
+known yet: the router wrote no report per pass, although the stage asked for one
+(``-drc_report_iter_step 1``).
