@@ -158,8 +158,8 @@ read 901,134 guides (946,238 in r06). The first pass took 43 minutes and left
 The kinds and layers of the violations are those of r06 within a few percent,
 although r07 has about 7,100 fewer hold buffers and 4,900 fewer cells after
 synthesis, so neither the hold-buffer clusters nor the unused cells were what made
-r06's passes long. Nine tenths of the violations are on M2 and M3 (end-of-line keep-
-outs, shorts and rechecks), where the pins of the standard cells are reached. Memory
-grows through the first pass from 3.9 GB to 31.5 GB, as in r06. Where the violations
-lie is not known yet: the router wrote no report per pass, although the stage asked
-for one (``-drc_report_iter_step 1``).
+r06's passes long. Nine tenths of the violations are on M2 and M3 (end-of-line
+keep-outs, shorts and rechecks), where the pins of the standard cells are reached.
+Memory grows through the first pass from 3.9 GB to 31.5 GB, as in r06. Where the
+violations lie is not known yet: the router wrote no report per pass, although the
+stage asked for one (``-drc_report_iter_step 1``).
