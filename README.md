@@ -15,9 +15,10 @@ and its sign-off passed 21 checks, with misses in equivalence, hold and the cloc
 checks. Run r07 rebuilds the frozen RTL from an empty build folder with the fixes
 for those misses: a synthesis that leaves no unused cell and keeps the ring node's
 registers, a clock tree whose top is built by our own script from the floorplan,
-and scan chains restitched along the clock tree. r07 has passed the clock-tree
-stage and is routing; its sign-off has not run yet. Every miss is listed in
-`signoff/pending`.
+and scan chains restitched along the clock tree. r07 has passed global routing
+and was in detailed routing when this README was written (commit of this text);
+its sign-off has not run yet, so r06's misses still stand, and every one is listed
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -102,8 +103,19 @@ Closed:
 
 Open:
 
-- r07 is routing. Its sign-off, own scripts and run record follow; until then
+- r07 is in detailed routing. Its sign-off (`make signoff RECORD=1`), own
+  scripts on the routed database and the rest of its record follow; until then
   r06's sign-off and `signoff/pending` stand.
+- Detailed routing still takes about three hours. r07's first pass took 43
+  minutes and left 27,508 violations, within a few percent of r06's in number,
+  kind and layer, although r07 has about 7,100 fewer hold buffers, so the hold
+  buffers were not the cause. Nine tenths are end-of-line, short and recheck
+  markers on M2 and M3; where they lie is not known yet.
+- Hold after extraction: r06 lost up to 16 ps of hold between global routing
+  and extraction. A 20 ps margin at global routing found 12,695 endpoints to
+  repair on one thread and was stopped, so both repairs keep 10 ps. The setting
+  `ROUTE_HOLD_MARGIN` in `flow/stages.mk` is unused since, and stays until r07's
+  database is signed off, because `flow/stages.mk` is an input of every stage.
 - Utilization on the frozen outline is 55.19% against 56% +-0.5, since synthesis
   no longer leaves 3,650 unused cells; the outline is frozen, and no cell is
   added to reach a size.
