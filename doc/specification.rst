@@ -536,7 +536,10 @@ The regions differ in size and in the clock gates inside them, so their subtrees
 differ in delay. The script measures the mean clock arrival of the registers below
 every region driver and stream gate with the timer, and puts delay buffers (BUFx4,
 about 20 ps each at SS) in front of the early ones, up to three rounds, until all
-means lie within one buffer delay of the latest. We build the top ourselves
+means lie within one buffer delay of the latest. A clock buffer whose registers
+see more than 55 ps of slew at SS is then swapped for the next larger one, since
+the limit is 60 ps at every corner and TritonCTS's leaf clusters leave a few long
+leaf wires. We build the top ourselves
 because TritonCTS, given the whole tree, drove the strip along the east edge from
 a buffer in the west part over 100 um of wire and left the ungated registers up
 to 150 ps apart.
@@ -547,14 +550,16 @@ uncertainty, while the fastest SDFH clock-to-QN at FF is about 27 to 35 ps.
 Clocked together, every SRAM input would miss hold by about 30 to 35 ps, and
 fixing that with delay cells would take about three buffers on each of 138 inputs
 per SRAM, or some 2,500 buffers in the channels. After the tree is built, the flow
-therefore moves each column gate's clock input to the net of the gate tree that
-clocks its SRAMs 60 ps at SS ahead of the earliest register that drives them. Run
-r06 measured 64 to 74 ps at SS but only about 20 ps at FF, where the tree is
-faster, so hold repair still adds some delay on the SRAM inputs at FF. The paths
-into the SRAM lose that time, which they can afford
-because their registers sit next to the pins, and the read paths gain it after the
-SRAM's 218 ps clock-to-output. The SRAM figures here come from its typical-only
-view and are estimates.
+therefore moves each column gate's clock input to a free-running ``clk`` net
+within 40 um that clocks its SRAMs 80 ps at SS ahead of the earliest register that
+drives them. The lead shrinks at FF, where the tree is faster: with 60 ps, r06
+kept about 20 ps at FF, and r07's first tree left queue 1 16 ps behind, because
+its gate hung on a trunk net. With 80 ps and the trunk excluded, r07's tree leads
+by 25 to 140 ps at SS and 4 to 85 ps at FF (estimated wires), and hold repair adds
+delay on the SRAM inputs where the lead falls short. The paths into the SRAM lose
+that time, which they can afford because their registers sit next to the pins, and
+the read paths gain it after the SRAM's 218 ps clock-to-output. The SRAM figures
+here come from its typical-only view and are estimates.
 
 Power grid and IR drop
 ----------------------
