@@ -527,7 +527,8 @@ floorplan (the west part, the gap east of each SRAM column, the strip along the
 east edge and the rows above the columns), and a region wider than 80 um is halved
 by location while it holds at least 300 sinks. The port registers of each
 interface (DDC, FFT, framer, symbol strobe and reset) form regions of their own,
-so that the chip sees one clock arrival at every interface. TritonCTS then builds
+halved down to 80 um whatever their size since they line the edges, so that the
+chip sees one clock arrival at every interface. TritonCTS then builds
 the subtree below each region driver and gate, with leaf clusters of at most 20
 sinks within 40 um, so no clock net drives more than 24 loads. The clock wires are
 estimated with the RC of M5, where the trunks run.
