@@ -157,9 +157,37 @@ read 901,134 guides (946,238 in r06). The first pass took 43 minutes and left
 
 The kinds and layers of the violations are those of r06 within a few percent,
 although r07 has about 7,100 fewer hold buffers and 4,900 fewer cells after
-synthesis, so neither the hold-buffer clusters nor the unused cells were what made
-r06's passes long. Nine tenths of the violations are on M2 and M3 (end-of-line
-keep-outs, shorts and rechecks), where the pins of the standard cells are reached.
-Memory grows through the first pass from 3.9 GB to 31.5 GB, as in r06. Where the
-violations lie is not known yet: the router wrote no report per pass, although the
-stage asked for one (``-drc_report_iter_step 1``).
+synthesis, so neither the hold-buffer clusters nor the unused cells were what
+made r06's passes long. Nine tenths of the violations are on M2 and M3
+(end-of-line keep-outs, shorts and rechecks), where the pins of the standard
+cells are reached. Memory grows through the first pass from 3.9 GB to 31.5 GB,
+as in r06. The second pass took 61 minutes and left 3,142 violations (r06: 60
+minutes, 3,221).
+
+The router wrote no report after the first pass, although the stage asks for one
+after every pass (``-drc_report_iter_step 1``); it wrote one after the second. We
+binned its 3,142 violations by 20 um squares and set them against the cell area
+in each square on the global-route database:
+
+=================  ===========  ==================  ==========
+square (x, y) um   violations   cell area / square  fanout and
+                                                    clone cells
+=================  ===========  ==================  ==========
+60, 80             139          0.686               40
+60, 60             133          0.523               51
+80, 100            114          0.662               34
+60, 100            91           0.725               45
+80, 140            91           0.667               37
+60, 140            86           0.696               43
+=================  ===========  ==================  ==========
+
+Over the 85 squares with cells the violations follow the local cell density
+(correlation 0.62), and the worst squares lie in the middle of the west part,
+between x = 60 and 100 um, where the multipliers and the coefficient copies sit.
+Nearly a quarter of the nets named in the violations are the fanout trees of that area
+(``fanout_tree_net_*``, 1,051 of 4,568 net names other than the supplies), and
+the supply rails take 638 more. The densest squares reach 0.73 of their area in
+cells against the placement density of 0.68 and the 56% of the core. The next
+run should spread the west part's middle (a lower placement density there, or
+padding on the multiplier cells) and be judged at global routing and the first
+pass.
