@@ -184,7 +184,7 @@ square (x, y) um   violations   cell area / square  fanout and
 Over the 85 squares with cells the violations follow the local cell density
 (correlation 0.62), and the worst squares lie in the middle of the west part,
 between x = 60 and 100 um, where the multipliers and the coefficient copies sit.
-Nearly a quarter of the nets named in the violations are the fanout trees of that area
+Nearly a quarter of the net names in the violations are fanout trees
 (``fanout_tree_net_*``, 1,051 of 4,568 net names other than the supplies), and
 the supply rails take 638 more. The densest squares reach 0.73 of their area in
 cells against the placement density of 0.68 and the 56% of the core. The next

@@ -111,7 +111,10 @@ Open:
   minutes and left 27,508 violations, within a few percent of r06's in number,
   kind and layer, although r07 has about 7,100 fewer hold buffers, so the hold
   buffers were not the cause. Nine tenths are end-of-line, short and recheck
-  markers on M2 and M3; where they lie is not known yet.
+  markers on M2 and M3. After the second pass the violations follow the local
+  cell density (correlation 0.62 over 20 um squares), worst in the middle of the
+  west part, where the multipliers and coefficient copies fill up to 73% of a
+  square; the next run should spread that area.
 - Hold after extraction: r06 lost up to 16 ps of hold between global routing
   and extraction. A 20 ps margin at global routing found 12,695 endpoints to
   repair on one thread and was stopped, so both repairs keep 10 ps. The setting
