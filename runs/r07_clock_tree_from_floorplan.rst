@@ -30,6 +30,8 @@ clock trees            739 s       5,387 hold buffers (12,352 in r06); setup +3.
 global routing         1,677 s     no overflow (M2 29.7%, M3 31.3%, M4 10.8%);
                                    2,401 buffers on 1,059 nets for slew, 630 hold
                                    buffers (812 in r06); setup +4.2 ps, hold +9.0 ps
+detailed routing       11,845 s    7 passes to 0 violations, 0 antenna violations,
+                                   511 mm of wire, 979,975 vias, 36.4 GB peak
 =====================  ==========  ==================================================
 
 Synthesis
@@ -142,7 +144,9 @@ r06's and has more levels (16 to 26 cells from the pin) and more delay buffers.
 Detailed routing
 ----------------
 
-Detailed routing started at 18:46 on 8 threads. Pin access took 9.5 minutes and
+Detailed routing took 11,845 s (3 h 17 min) on 8 threads, against 10,876 s in
+r06, with a peak of 36.4 GB. Its passes left 27,508, 3,142, 1,978, 48, 5, 5 and
+0 violations, and the antenna check found none. Pin access took 9.5 minutes and
 read 901,134 guides (946,238 in r06). The first pass took 43 minutes and left
 27,508 violations, against 46 minutes and 27,842 in r06::
 

@@ -17,5 +17,5 @@ r03    5047260                     detailed place   +3.2    0         21.8    \-
 r04    a42c1f9                     GDS, sign-off    +21.0   0         -9.0    0         0      15,962    r04_full_rtl_placement.rst
 r05    6b158c6                     floorplan        \-      \-        \-      \-        \-     14,541    r05_freeze_synthesis.rst
 r06    419e475                     GDS, sign-off    +24.0   0         -6.3    0         0      16,164    r06_frozen_rtl_routed.rst
-r07    4c8da69                     global route     +4.2    0         +9.0    0         \-     14,210    r07_clock_tree_from_floorplan.rst
+r07    4c8da69                     detailed route   +4.2    0         +9.0    0         0      14,210    r07_clock_tree_from_floorplan.rst
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================
