@@ -15,9 +15,8 @@ and its sign-off passed 21 checks, with misses in equivalence, hold and the cloc
 checks. Run r07 rebuilds the frozen RTL from an empty build folder with the fixes
 for those misses: a synthesis that leaves no unused cell and keeps the ring node's
 registers, a clock tree whose top is built by our own script from the floorplan,
-and scan chains restitched along the clock tree. r07 has passed global routing
-and was in detailed routing when this README was written (commit of this text);
-its sign-off has not run yet. r06's misses in equivalence, the RTL check and the
+and scan chains restitched along the clock tree. r07 is routed to GDS (0
+routing violations, 0 antenna violations); its sign-off is described below. r06's misses in equivalence, the RTL check and the
 clock checks are fixed in r07's flow and are off `signoff/pending`, so that r07's
 sign-off shows whether they are closed; hold and utilization stay listed.
 
@@ -104,10 +103,11 @@ Closed:
 
 Open:
 
-- r07 is in detailed routing. Its sign-off (`make signoff RECORD=1`), own
-  scripts on the routed database and the rest of its record follow; until then
-  the latest sign-off is r06's, with the misses in the table above.
-- Detailed routing still takes about three hours. r07's first pass took 43
+- r07's sign-off and own scripts ran on its final database by hand, in the steps
+  of `make signoff RECORD=1` (sign-off beside the views, then our own scripts),
+  to fit the session; `make signoff` itself has not run on r07.
+- Detailed routing still takes more than three hours (11,845 s in r07, 36.4 GB
+  peak), against the two hours aimed at. r07's first pass took 43
   minutes and left 27,508 violations, within a few percent of r06's in number,
   kind and layer, although r07 has about 7,100 fewer hold buffers, so the hold
   buffers were not the cause. Nine tenths are end-of-line, short and recheck
@@ -139,6 +139,9 @@ Known weaknesses:
   is delayed to the deepest subtree, a stream gate's, whose synthesized clock
   gates drive up to 1,152 flops each, and TritonCTS adds its own delay strings on
   the trunk nets it is told to skip.
+- The clock stage names each buffer it adds and that buffer's output net alike,
+  which a Verilog netlist cannot hold; the fill stage renames such nets (142 in
+  r07). The clock stage should name them apart at the next run from the tree.
 - In shift mode OpenSTA finds no constrained path from `scan_in[15]` to its first
   flop; the cause is not traced.
 - The bench did not catch r06's gated SRAM clock (queue 2's SRAMs clocked
