@@ -195,3 +195,21 @@ cells against the placement density of 0.68 and the 56% of the core. The next
 run should spread the west part's middle (a lower placement density there, or
 padding on the multiplier cells) and be judged at global routing and the first
 pass.
+
+Final database
+--------------
+
+The fill stage placed the filler cells and wrote the final database, and GDS
+was streamed from it. Its first netlist did not read in Icarus::
+
+    6_final.v:458569: error: 'clk_delay_0_12' has already been declared in this scope.
+
+The clock stage names each buffer it adds and the buffer's output net alike.
+The database accepts that and a Verilog netlist does not, so the fill stage now
+renames such nets (142 in r07) and was run again, for 3 minutes. The shift
+simulation then passed on all 16 chains of the final netlist, read in the order
+of the restitched chain list.
+
+.. image:: r07/routed.png
+
+.. image:: r07/placement.png

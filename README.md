@@ -8,7 +8,7 @@ floating point one PRB at a time, held in per-stream reorder queues of two SRAMs
 each, and sent to the eCPRI framer in ascending PRB order. This build has three
 streams and six SRAMs.
 
-![Routed layout of run r06](runs/r06/routed.png)
+![Routed layout of run r07](runs/r07/routed.png)
 
 The design is not signed off. Run r06 took the frozen RTL from synthesis to GDS
 and its sign-off passed 21 checks, with misses in equivalence, hold and the clock
