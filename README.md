@@ -25,7 +25,8 @@ sign-off shows whether they are closed; hold and utilization stay listed.
 Figures come from the runs named, recorded in `runs/`: r06 is the frozen RTL
 (6b158c6) taken to GDS by the flow of commit 419e475 and signed off in the
 checkout of commit 711292e; r07 is the same RTL through the flow of commit
-4c8da69, so far up to the clock trees (estimated wires); r05 is the synthesis of
+4c8da69, with the fill stage of commit 4fbd4fe, routed and signed off in the checkout
+of commit 4fbd4fe; r05 is the synthesis of
 the frozen RTL, and "bench" the testbench at commit 73956d0 and later. The
 sign-off targets are the specification's, kept in
 `signoff/uplink_dfe.limits.toml`; `runs/signoff.csv` holds the figures that the
@@ -34,14 +35,14 @@ sign-off command recorded from r06.
 | target | specification | measured | source | status |
 |---|---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, every mode and corner | +24.0 ps after extraction | r06 sign-off | met |
-| hold at SS, TT and FF | no negative slack | -3.9 ps at SS (1 endpoint), met at TT, -6.3 ps at FF (8 endpoints) | r06 sign-off | not met |
+| hold at SS, TT and FF | no negative slack | -6.9 ps at SS (2 endpoints), -4.2 ps at TT (3), -14.0 ps at FF (46) | r07 sign-off | not met |
 | clock port skew | port registers within 50 ps of the mean arrival | 20 of 451 port registers up to 82 ps off at SS (r06 sign-off); at most 38 ps off at SS, TT and FF (r07 tree, estimated wires) | r06 sign-off, r07 | not met in r06 |
 | clock slew | at most 60 ps at every corner | two clock pins at 70.4 ps at TT (r06 sign-off); 57.1 ps at SS, 53.2 ps at TT (r07 tree, estimated wires) | r06 sign-off, r07 | not met in r06 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | all within | r06 sign-off | met |
-| equivalence, RTL against netlist | every register and macro input equal | r06: queue 2's SRAM clock gate differs, 19 ring-node registers unmatched; the synthesized netlist of r07's flow matches 17,829 of 17,829 registers and 834 of 834 macro inputs | r06 sign-off, `signoff --only rtl` on r07's synthesis | not met in r06 |
-| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 pass | r06 sign-off | met |
-| static IR drop | 3% per rail | 0.54% VDD, 0.53% VSS | r06 sign-off | met |
-| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r06 gate simulation | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 5 data pins at 326.2 ps slew at SS against 320 ps (queue 0); capacitance and fanout within | r07 sign-off | not met |
+| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6 pass on r07 (r06: queue 2's SRAM clock gate differed); the synthesized netlist of r07 matches the RTL in 17,829 of 17,829 registers and 834 of 834 macro inputs | r07 sign-off, `signoff --only rtl` on r07's synthesis | equivalence met |
+| DRC, LVS | no error beyond a stock block's | LVS 7 of 7 pass (r07); DRC 3 of 3 pass (r06) | r07, r06 sign-off | met |
+| static IR drop | 3% per rail | 0.54% VDD, 0.53% VSS (r06); the IR check passes on r07 | r06, r07 sign-off | met |
+| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r07 gate simulation (18 of 18 runs) | met |
 | DDC input rate | one sample per stream every 4.07 cycles, never stalled | 4.069 cycles | bench `workload` | met |
 | PRB rate | one PRB every 130.7 cycles per stream | 38.65 cycles | bench `workload` | met |
 | size | `STREAMS` 3 to 5, nearest 50,000 cells | 3 streams; 88,701 cells after synthesis (93,630 in r05 and r06) | r07 | chosen, frozen |
@@ -51,7 +52,7 @@ sign-off command recorded from r06.
 | SLVT share | at most 32% of cells | 4.57% of 107,741 cells | r06, own script | met |
 | fanout | at most 24 loads on any net, registers cloned | 24 at most, 626 register clones, clock nets 23 at most | r06, own script | met |
 | stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 91.5 ps (mul_ +193.8, acc_ +231.5, rnd_ +271.1, gain_ +179.6) | r06, own script | met |
-| scan | every chain shifts | 16 chains, all pass on the final netlist | r06, own script | met |
+| scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r07, own script | met |
 | four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | own script (RTL) | met |
 | power | estimate at the workload | 49.2 mW (typical SRAM view, an estimate) | r06 sign-off | recorded |
 | coverage, mutants | 90% of lines and branches; the mutant bars | 100% and 100%; 30 of 30 and 18 of 20 | CI | met |
