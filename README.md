@@ -36,10 +36,10 @@ sign-off command recorded from r06.
 |---|---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, every mode and corner | +24.0 ps after extraction | r06 sign-off | met |
 | hold at SS, TT and FF | no negative slack | -6.9 ps at SS (2 endpoints), -4.2 ps at TT (3), -14.0 ps at FF (46) | r07 sign-off | not met |
-| clock port skew | port registers within 50 ps of the mean arrival | 20 of 451 port registers up to 82 ps off at SS (r06 sign-off); at most 38 ps off at SS, TT and FF (r07 tree, estimated wires) | r06 sign-off, r07 | not met in r06 |
-| clock slew | at most 60 ps at every corner | two clock pins at 70.4 ps at TT (r06 sign-off); 57.1 ps at SS, 53.2 ps at TT (r07 tree, estimated wires) | r06 sign-off, r07 | not met in r06 |
+| clock port skew | port registers within 50 ps of the mean arrival | 58 of 452 port registers up to 55.1 ps off at SS; TT and FF within (r06: 20 of 451 up to 82 ps) | r07 sign-off | not met at SS |
+| clock slew | at most 60 ps at every corner | within at every corner (r06: 70.4 ps at TT on two pins) | r07 sign-off | met |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 5 data pins at 326.2 ps slew at SS against 320 ps (queue 0); capacitance and fanout within | r07 sign-off | not met |
-| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6 pass on r07 (r06: queue 2's SRAM clock gate differed); the synthesized netlist of r07 matches the RTL in 17,829 of 17,829 registers and 834 of 834 macro inputs | r07 sign-off, `signoff --only rtl` on r07's synthesis | equivalence met |
+| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6 and RTL check 6 of 6 pass (r06: queue 2's SRAM clock gate differed, 19 ring-node registers unmatched) | r07 sign-off | met |
 | DRC, LVS | no error beyond a stock block's | LVS 7 of 7 pass (r07); DRC 3 of 3 pass (r06) | r07, r06 sign-off | met |
 | static IR drop | 3% per rail | 0.54% VDD, 0.53% VSS (r06); the IR check passes on r07 | r06, r07 sign-off | met |
 | latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r07 gate simulation (18 of 18 runs) | met |
