@@ -213,3 +213,30 @@ of the restitched chain list.
 .. image:: r07/routed.png
 
 .. image:: r07/placement.png
+
+Sign-off
+--------
+
+``signoff run signoff/uplink_dfe.toml --record`` ran on the final database beside
+``make views``, then our own scripts, as ``make signoff RECORD=1`` orders them.
+These checks pass: lock, size, design, placement, structure, grid, bench, macros,
+coverage, crossings, parasitics, corners, LVS, equivalence (6 of 6, with the SRAM
+column gates on free-running nets only), power, gate-level simulation (18 of
+18), IR drop, constraints, SDC and the RTL check (6 of 6, with the ring node's
+registers matched). These miss::
+
+    FAIL  electrical   slew/func/SS: 5 pins over; worst g_queue[0].u_reorder_queue.entry_q[453]$_DFFE_PP_/D 0.3262 ns (at most 0.32)
+    OPEN  slack        hold/func/SS: -0.006943 ns, scan_in[11] to u_bfp_compress.second_bins_q[321]$_DFFE_PP_/SI; 2 of 37083 endpoints miss
+                       hold/func/TT: -0.004165 ns, scan_in[10] to g_queue[1].u_reorder_queue.inbox_low_nibble_q[43]$_DFFE_PP_/SI; 3 miss
+                       hold/func/FF: -0.013953 ns, scan_in[9] to g_queue[0].u_reorder_queue.entry_q[252]$_DFFE_PP_/SI; 46 miss
+    FAIL  clocks       port_skew/func/SS/clk: 0.055088 ns (at most 0.05), g_queue[2].u_reorder_queue.slot_valid_q[146]$_SDFFE_PP1P_/CLK
+                       at 0.6751, mean 0.6201; 58 of 452 port registers over
+
+Clock slew, which failed at TT in r06, passes at every corner. Port skew passes
+at TT and FF and misses at SS by 5.1 ps: the tree gives the port registers on the
+``clk`` net regions of their own, but port registers behind a synthesized clock
+gate (such as the queues' slot-valid registers) stay in their gate's subtree. The
+worst hold misses come from ``scan_in`` ports into the first flops of the
+restitched chains. The own scripts' results and the remaining checks are in the
+run's logs; those that had not finished when this record was written are not
+claimed here.

@@ -104,9 +104,13 @@ Closed:
 
 Open:
 
-- r07's sign-off and own scripts ran on its final database by hand, in the steps
-  of `make signoff RECORD=1` (sign-off beside the views, then our own scripts),
-  to fit the session; `make signoff` itself has not run on r07.
+- r07's sign-off (with `--record`) and own scripts ran on its final database by
+  hand, in the steps of `make signoff RECORD=1` (sign-off beside the views, then
+  our own scripts), to fit the session; `make signoff` itself has not run on r07.
+  Its sign-off closes equivalence, the RTL check and clock slew, and misses hold
+  (-6.9 ps at SS, -14.0 ps at FF), port skew at SS (55.1 ps against 50 ps) and the
+  slew of five data pins at SS (326.2 ps against 320 ps), each in
+  `signoff/pending` with its cause.
 - Detailed routing still takes more than three hours (11,845 s in r07, 36.4 GB
   peak), against the two hours aimed at. r07's first pass took 43
   minutes and left 27,508 violations, within a few percent of r06's in number,
