@@ -46,12 +46,12 @@ sign-off command recorded from r06.
 | DDC input rate | one sample per stream every 4.07 cycles, never stalled | 4.069 cycles | bench `workload` | met |
 | PRB rate | one PRB every 130.7 cycles per stream | 38.65 cycles | bench `workload` | met |
 | size | `STREAMS` 3 to 5, nearest 50,000 cells | 3 streams; 88,701 cells after synthesis (93,630 in r05 and r06) | r07 | chosen, frozen |
-| every cell serves the function | no cell with an unused output | 0 cells on the synthesized netlist (3,650 in r06) | r07, own script | met at synthesis |
+| every cell serves the function | no cell with an unused output | 0 on the synthesized netlist (3,650 in r06), 1 on the final netlist (a BUFx8) | r07, own script | not met on the final netlist |
 | utilization | 56% at floorplan | 55.19% with scan flops on the frozen outline (56.02% in r06) | r07, own script | not met |
 | outline | rectangle, 1:1 to 1.4:1, fixed at RTL freeze | core 221.454 x 185.220 um, 1.196; die 225.774 x 189.540 um | r05, r07 | met, frozen |
-| SLVT share | at most 32% of cells | 4.57% of 107,741 cells | r06, own script | met |
+| SLVT share | at most 32% of cells | 6.50% of 96,471 cells | r07, own script | met |
 | fanout | at most 24 loads on any net, registers cloned | 24 at most, 626 register clones, clock nets 23 at most | r06, own script | met |
-| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 91.5 ps (mul_ +193.8, acc_ +231.5, rnd_ +271.1, gain_ +179.6) | r06, own script | met |
+| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 81.2 ps, from `gain_` to `acc_` | r07, own script | met |
 | scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r07, own script | met |
 | four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | own script (RTL) | met |
 | power | estimate at the workload | 49.2 mW (typical SRAM view, an estimate) | r06 sign-off | recorded |
@@ -110,7 +110,13 @@ Open:
   Its sign-off closes equivalence, the RTL check and clock slew, and misses hold
   (-6.9 ps at SS, -14.0 ps at FF), port skew at SS (55.1 ps against 50 ps) and the
   slew of five data pins at SS (326.2 ps against 320 ps), each in
-  `signoff/pending` with its cause.
+  `signoff/pending` with its cause. The verdict line of that run:
+  `SIGNOFF FAIL uplink_dfe (not signed off): 25 passed; failed: clocks,
+  electrical; open: slack`, with DRC, LVS, routing, mutants and the outline
+  goals among the passes. Our own scripts on r07's final database: stage
+  balance 81.2 ps, largest fanout 24, SLVT 6.50% of 96,471 cells, four-state
+  start, scan shift on 16 chains and the view checks pass; utilization (55.19%)
+  and unused outputs (one BUFx8 that drives nothing) fail and are listed.
 - Detailed routing still takes more than three hours (11,845 s in r07, 36.4 GB
   peak), against the two hours aimed at. r07's first pass took 43
   minutes and left 27,508 violations, within a few percent of r06's in number,
