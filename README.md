@@ -34,7 +34,7 @@ sign-off command recorded from r06.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, every mode and corner | +24.0 ps after extraction | r06 sign-off | met |
+| core clock, setup at SS | 1.0 GHz, every mode and corner | +36.8 ps after extraction | r07 sign-off | met |
 | hold at SS, TT and FF | no negative slack | -6.9 ps at SS (2 endpoints), -4.2 ps at TT (3), -14.0 ps at FF (46) | r07 sign-off | not met |
 | clock port skew | port registers within 50 ps of the mean arrival | 58 of 452 port registers up to 55.1 ps off at SS; TT and FF within (r06: 20 of 451 up to 82 ps) | r07 sign-off | not met at SS |
 | clock slew | at most 60 ps at every corner | within at every corner (r06: 70.4 ps at TT on two pins) | r07 sign-off | met |
@@ -50,7 +50,7 @@ sign-off command recorded from r06.
 | utilization | 56% at floorplan | 55.19% with scan flops on the frozen outline (56.02% in r06) | r07, own script | not met |
 | outline | rectangle, 1:1 to 1.4:1, fixed at RTL freeze | core 221.454 x 185.220 um, 1.196; die 225.774 x 189.540 um | r05, r07 | met, frozen |
 | SLVT share | at most 32% of cells | 6.50% of 96,471 cells | r07, own script | met |
-| fanout | at most 24 loads on any net, registers cloned | 24 at most, 626 register clones, clock nets 23 at most | r06, own script | met |
+| fanout | at most 24 loads on any net, registers cloned | 24 at most | r07, own script | met |
 | stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 81.2 ps, from `gain_` to `acc_` | r07, own script | met |
 | scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r07, own script | met |
 | four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | own script (RTL) | met |
