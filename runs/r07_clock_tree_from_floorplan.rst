@@ -237,6 +237,28 @@ at TT and FF and misses at SS by 5.1 ps: the tree gives the port registers on th
 ``clk`` net regions of their own, but port registers behind a synthesized clock
 gate (such as the queues' slot-valid registers) stay in their gate's subtree. The
 worst hold misses come from ``scan_in`` ports into the first flops of the
-restitched chains. The own scripts' results and the remaining checks are in the
-run's logs; those that had not finished when this record was written are not
-claimed here.
+restitched chains. DRC (3 of 3), routing, mutants and the outline goals pass as
+well, and the run ends::
+
+    SIGNOFF FAIL uplink_dfe (not signed off): 25 passed; failed: clocks, electrical; open: slack;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +36.8 ps in ``func``. The run wrote ``runs/signoff.csv``.
+
+Our own scripts on the final database and its netlist:
+
+=========================  ==========================================  ======
+script                     result                                      status
+=========================  ==========================================  ======
+stage balance              81.2 ps, from ``gain_`` to ``acc_``         pass
+fanout                     24 loads at most                            pass
+SLVT share                 6.50% of 96,471 cells                       pass
+utilization                55.19% (target 56% +-0.5)                   fail
+unused outputs             1 of 96,077 cells (a BUFx8); 0 synthesized  fail
+four-state start           all seven outputs known in 11,977 cycles    pass
+scan shift                 16 chains of the final netlist              pass
+views and their bad cases  every check, and each bad input fails       pass
+=========================  ==========================================  ======
+
+Which stage left the unused BUFx8 is not traced; it is listed in
+``signoff/pending``.
