@@ -316,14 +316,18 @@ own-checks-bad: $(OWN_DB) $(OWN_FLOORPLAN_DB)
 		FOUR_STATE_DESIGN="rtl/clock_gate.sv tests/cases/four_state_gate_closed.sv"
 	grep -q '^FAIL  fft_out_valid' $(BUILD)/logs/own_four_state_gate_closed.log
 
-# sign-off: the signoff command on the final database in both modes, then our own scripts on the
-# routed database and its netlist. Every part runs, and the target fails afterwards if any did.
+# sign-off: the signoff command on the final database in both modes, with the views built beside it
+# (it reads only the final database, its GDS and the synthesized netlist), then our own scripts on
+# the routed database and its netlist. Every part runs, and the target fails afterwards if any did.
 # RECORD=1 renews runs/signoff.csv from this run's figures.
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 .PHONY: signoff
-signoff: views
+signoff: $(RESULTS)/6_final.gds
 	@failed=""; \
+	echo "views beside the signoff run, log in $(BUILD)/logs/views.log"; \
+	$(MAKE) --no-print-directory views > $(BUILD)/logs/views.log 2>&1 & views=$$!; \
 	signoff run signoff/uplink_dfe.toml --out $(SIGNOFF_OUT) $(if $(RECORD),--record) || failed="$$failed signoff"; \
+	wait $$views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(RESULTS)/6_final.odb OWN_SPEF=$(VIEWS)/uplink_dfe.spef \
 		|| failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v SCAN_CHAINS=$(RESULTS)/4_1_cts.chains \

@@ -23,7 +23,10 @@ export CLOCK_WIRE_LAYER = M5
 export TAP_DISTANCE = 25
 
 # placement
-export PLACE_DENSITY = 0.68
+# At 0.68 the middle of the west part reached 66% cell area per 20 um square at placement and 73%
+# after routing in r07, and the detailed router's spacing misses followed that density. At 0.62
+# the densest square at placement holds 62%, and setup still meets there (+1.6 ps at SS).
+export PLACE_DENSITY = 0.62
 # Routability mode cut the estimated congestion from 1.13 to 1.02 but tripled the placement time, so
 # it is left to the routing step to ask for it.
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -47,9 +50,11 @@ export CTS_DELAY_STEP = 20
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
-export HOLD_MARGIN = 10
-# Hold repair on the global routes keeps 20 ps, since r06 lost up to 16 ps of hold between the
-# global-route estimate and extraction.
-export ROUTE_HOLD_MARGIN = 20
+# Hold repair keeps 15 ps at the tree and at global routing: r07 repaired to 10 ps on estimated
+# wires, and extraction then took up to 15 ps of it at FF (hold -5.4 ps on the filters' tap paths).
+export HOLD_MARGIN = 15
 export SETUP_MARGIN = 0
+
+# global routing: capacity kept back on each layer, as a share
+export ROUTE_LAYER_ADJUSTMENT = M2 0.6 M3 0.5 M4 0.3 M5 0.2 M6 0.2 M7 0.2
 export DETAILED_ROUTE_END_ITERATION = 64

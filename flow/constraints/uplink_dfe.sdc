@@ -121,6 +121,12 @@ set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_clock -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
 if {$sdc_mode eq "flow"} {
+    # The chain heads lie anywhere in the core, far from their scan_in pins, and extraction gave
+    # those paths up to 24 ps less hold than the flow's wire estimates in r07. The flow therefore
+    # repairs them against an input 30 ps early; sign-off keeps 0.
+    set_input_delay {*}$core_clock -min -30 [get_ports [lrange $core_scan_inputs 1 end]]
+    set_input_delay {*}$ring_clock -min -30 [get_ports {scan_in[15]}]
+
     # The flow leaves scan_en free, yet it changes only between shift and capture at the 200 MHz
     # shift rate, so its paths get five core cycles for setup. The scan shift testbench
     # (tests/scan_shift_tb.v) fails if a clock edge comes within five core cycles of a change.

@@ -15,7 +15,7 @@ proc centre {inst} {
 proc add_buffer {name master from x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $from
     [$buffer findITerm Y] connect $net
@@ -138,10 +138,30 @@ foreach port [$block getBTerms] {
     }
 }
 
+# A clock gate that synthesis made for port registers alone, such as the framer's output word,
+# becomes a subtree root like a region driver. In a region its registers came 40 ps ahead of the
+# other port registers in r07, since the region's balance counted them with everything else.
+proc port_gate {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set loads 0
+    foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isInputSignal]} {
+            if {![dict exists $::port_interface [[$iterm getInst] getName]]} {
+                return 0
+            }
+            incr loads
+        }
+    }
+    return [expr {$loads > 0}]
+}
+
 set clk_net [[$block findBTerm clk] getNet]
 set slices [dict create]
 set stream_gates {}
 set sram_gates {}
+set port_gates {}
 foreach iterm [$clk_net getITerms] {
     if {[$iterm isOutputSignal]} {
         continue
@@ -155,6 +175,11 @@ foreach iterm [$clk_net getITerms] {
         lappend sram_gates $inst
         continue
     }
+    if {[port_gate $inst]} {
+        lappend port_gates $inst
+        puts "[$inst getName]: port registers alone, a subtree root"
+        continue
+    }
     lassign [centre $inst] x y
     if {[dict exists $port_interface [$inst getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
         dict lappend slices port_[dict get $port_interface [$inst getName]] [list $iterm $x $y]
@@ -164,7 +189,7 @@ foreach iterm [$clk_net getITerms] {
 }
 
 set region_span [expr {round($::env(CTS_REGION_SPAN) * [$block getDbUnitsPerMicron])}]
-set roots $stream_gates
+set roots [concat $stream_gates $port_gates]
 dict for {name points} $slices {
     set part 0
     # A port region is halved down to the span whatever its size, since its registers line an edge.
@@ -194,8 +219,13 @@ set root_buffer [add_buffer clk_trunk_root $::env(CTS_TRUNK_BUFFER) $clk_net \
     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + 2000}]]
 set region_points {}
 set all_points {}
+# clock input of a subtree root, a gate or a buffer
+proc root_input {root} {
+    return [$root findITerm [expr {[string match ICG* [[$root getMaster] getName]] ? "CLK" : "A"}]]
+}
+
 foreach root $roots {
-    set input [$root findITerm [expr {$root in $stream_gates ? "CLK" : "A"}]]
+    set input [root_input $root]
     $input disconnect
     set point [list $input {*}[centre $root]]
     lappend all_points $point
@@ -290,6 +320,22 @@ proc tree_drivers {root} {
         }
     }
     return $drivers
+}
+
+# TritonCTS may have put delay buffers in front of a gate that then moves; a buffer left driving
+# nothing goes, and so does each one before it that then drives nothing.
+proc remove_unloaded_buffers {net} {
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            return
+        }
+        set input_net [[$buffer findITerm A] getNet]
+        puts "removed [$buffer getName], which drove nothing"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $input_net
+    }
 }
 
 # Moves a clock pin to the driver whose arrival, plus about 1 ps for every 2 um of wire from it,
@@ -410,7 +456,7 @@ for {set round 0} {true} {incr round} {
         if {$round == 3} {
             continue
         }
-        set input [$root findITerm [expr {$root in $stream_gates ? "CLK" : "A"}]]
+        set input [root_input $root]
         lassign [centre $root] x y
         for {set step 0} {$step < $steps} {incr step} {
             set from [$input getNet]
@@ -473,6 +519,7 @@ report_worst_slack -min
 set sram_lead 80
 set gate_reach [expr {40 * [$block getDbUnitsPerMicron]}]
 set gate_drivers [tree_drivers clk]
+set left_nets {}
 foreach inst [$block getInsts] {
     if {![string match {g_queue?*?.u_reorder_queue.u_sram_gate.u_icg} [$inst getName]]} {
         continue
@@ -497,9 +544,16 @@ foreach inst [$block getInsts] {
         }
     }
     set target [expr {$earliest - $sram_lead - ($sram_arrival - $gate_arrival)}]
+    lappend left_nets [[[$inst findITerm CLK] getNet] getName]
     set driver [rehang [$inst findITerm CLK] $target $gate_drivers]
     puts [format "%s: registers from %.1f ps, SRAM clock %.1f ps, gate to %s for %.1f ps" \
         [$inst getName] $earliest $sram_arrival [$driver getName] $target]
+}
+foreach name $left_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        remove_unloaded_buffers $net
+    }
 }
 
 estimate_parasitics -placement

@@ -2,6 +2,13 @@
 source [file join [file dirname [info script]] stage.tcl]
 open_stage 4_1_cts
 
+# Less of M2 and M3 for the router's estimate moves wires up to the nearly empty M4 to M7, where
+# detailed routing finds room; with the platform's 0.25 on every layer r07 used 30% of M2 and M3
+# and 1% of M7, and its detailed routing spent 2.5 hours on spacing misses on M2 and M3.
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # Without -allow_congestion the router stops with an error on any overflow, so detailed routing
 # starts only from routes without overflow.
 global_route \
@@ -15,6 +22,10 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# Hold buffers load the nets they hang on, so slew is repaired again after them; in r07 a weak
+# gate from the SRAM read data to queue 0's entry registers ended 6 ps over the limit.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_antennas
 global_route -start_incremental
 detailed_placement

@@ -204,12 +204,62 @@ dict for {name port} $roots {
 }
 set walk [tree_walk $core_root [port_centre {scan_in[0]}] [port_centre "scan_out\[[expr {$core_chains - 1}]\]"]]
 set total [llength $walk]
-set chains {}
+set cuts {}
 set start 0
 for {set index 0} {$index < $core_chains} {incr index} {
-    set length [expr {$total / $core_chains + ($index < $total % $core_chains)}]
-    lappend chains [lrange $walk $start [expr {$start + $length - 1}]]
-    incr start $length
+    lappend cuts $start
+    incr start [expr {$total / $core_chains + ($index < $total % $core_chains)}]
+}
+
+# chain ends near the port registers' clock
+# The flops on either side of a cut are port registers of scan_out and scan_in, which sign-off
+# holds within 50 ps of the mean clock arrival of all port registers; in r07 two chain ends in
+# queue 2 were 62 ps late. Each cut moves to the nearest place where both flops lie within
+# end_tolerance of that mean, or else to the best place, by at most cut_shift flops (4% of a
+# chain). The clock stage gives the arrivals and the port registers, so a run of this script on
+# its own keeps the even cuts.
+set cut_shift 48
+set end_tolerance 20
+if {[info exists ::port_interface] && [llength [info procs clock_arrival]] > 0} {
+    set total_arrival 0
+    set count 0
+    dict for {name interface} $::port_interface {
+        set inst [$block findInst $name]
+        if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+            set total_arrival [expr {$total_arrival + [clock_arrival [timer_pin $inst CLK]]}]
+            incr count
+        }
+    }
+    set port_mean [expr {$total_arrival / $count}]
+    proc end_gap {flop} {
+        return [expr {abs([clock_arrival [timer_pin $flop CLK]] - $::port_mean)}]
+    }
+    set shifts 0
+    for {set step 1} {$step <= $cut_shift} {incr step} {
+        lappend shifts -$step $step
+    }
+    for {set index 1} {$index < $core_chains} {incr index} {
+        set even [lindex $cuts $index]
+        set best_gap ""
+        foreach shift $shifts {
+            set cut [expr {$even + $shift}]
+            set gap [expr {max([end_gap [lindex $walk $cut-1]], [end_gap [lindex $walk $cut]])}]
+            if {$best_gap eq "" || $gap < $best_gap} {
+                set best $cut
+                set best_gap $gap
+            }
+            if {$gap <= $end_tolerance} {
+                break
+            }
+        }
+        lset cuts $index $best
+    }
+    puts [format "port registers' mean clock arrival %.1f ps; chain ends from the mean: %s" $port_mean \
+        [join [lmap cut [lrange $cuts 1 end] {format "%.0f/%.0f" [end_gap [lindex $walk $cut-1]] [end_gap [lindex $walk $cut]]}]]]
+}
+set chains {}
+foreach start $cuts end [concat [lrange $cuts 1 end] $total] {
+    lappend chains [lrange $walk $start [expr {$end - 1}]]
 }
 lappend chains [tree_walk $ring_root [port_centre "scan_in\[$ring_chain\]"] [port_centre "scan_out\[$ring_chain\]"]]
 set chains [lmap chain $chains {end_off_synchronizer $chain}]
