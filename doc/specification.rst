@@ -365,9 +365,13 @@ invert at every stage. Sixteen chains are stitched by placement, the last one fo
 the ring domain, and none ends on the first stage of a synchronizer. Once the
 clock tree is built they are stitched again along it: a walk over the tree takes
 the flops of each leaf net in a row and the nearest branch next, and is cut into
-15 chains of equal length. Neighbours in a chain then share a leaf net or a close
-branch, so that shifting does not need a hold buffer between them. LVT is the
-main threshold, and SLVT is held to at most 32% of cells.
+15 chains of nearly equal length. Neighbours in a chain then share a leaf net or a
+close branch, so that shifting does not need a hold buffer between them. The flops
+at the ends of a chain are port registers of ``scan_in`` and ``scan_out``, which
+must lie within 50 ps of the mean clock arrival of all port registers, so each cut
+moves by up to 48 flops (4% of a chain) to the nearest place where both flops lie
+within 20 ps of that mean. LVT is the main threshold, and SLVT is held to at most
+32% of cells.
 
 Floorplan
 ---------
@@ -528,14 +532,16 @@ east edge and the rows above the columns), and a region wider than 80 um is halv
 by location while it holds at least 300 sinks. The port registers of each
 interface (DDC, FFT, framer, symbol strobe and reset) form regions of their own,
 halved down to 80 um whatever their size since they line the edges, so that the
-chip sees one clock arrival at every interface. TritonCTS then builds
+chip sees one clock arrival at every interface. A clock gate that synthesis made
+for port registers alone (the framer's output word, 145 registers) is a subtree
+root of its own beside the region drivers. TritonCTS then builds
 the subtree below each region driver and gate, with leaf clusters of at most 20
 sinks within 40 um, so no clock net drives more than 24 loads. The clock wires are
 estimated with the RC of M5, where the trunks run.
 
 The regions differ in size and in the clock gates inside them, so their subtrees
 differ in delay. The script measures the mean clock arrival of the registers below
-every region driver and stream gate with the timer, and puts delay buffers (BUFx4,
+every region driver and gate at the root of a subtree with the timer, and puts delay buffers (BUFx4,
 about 20 ps each at SS) in front of the early ones, up to three rounds, until all
 means lie within one buffer delay of the latest. A clock buffer whose registers
 see more than 55 ps of slew at SS is then swapped for the next larger one, since
@@ -561,6 +567,30 @@ delay on the SRAM inputs where the lead falls short. The paths into the SRAM los
 that time, which they can afford because their registers sit next to the pins, and
 the read paths gain it after the SRAM's 218 ps clock-to-output. The SRAM figures
 here come from its typical-only view and are estimates.
+
+Placement, repair and routing
+-----------------------------
+
+The placer spreads the cells to at most 62% of each bin. Most of the logic sits in
+the west part, so its local density is well above the core's 56%: at 68%, the
+target before r08, the middle of the west part (multipliers and coefficient
+copies) reached 66% of a 20 um square at placement and 73% after routing, and the
+detailed router's spacing violations followed that density.
+
+Timing is repaired at placement, after the clock tree and after global routing,
+against the slow corner for setup and the slow and fast corners for hold. Hold
+repair keeps 15 ps of margin at the tree and at global routing, because the
+extracted wires of a routed run took up to 15 ps of hold at FF from paths that the
+repair had left at 10 ps on estimated wires (r07). The ``scan_in`` paths run from
+the south edge to chain heads anywhere in the core, lost up to 24 ps that way, and
+are repaired against an input 30 ps earlier than the sign-off constraints state.
+Slew and load are repaired with 20% margin on the limits, once more after hold
+repair, since hold buffers load the nets that they hang on.
+
+Global routing keeps back part of each layer's capacity: 60% of M2, 50% of M3,
+30% of M4 and 20% of M5 to M7. With the platform's 25% on every layer, r07's
+global routes filled 30% of M2 and M3 and 1% of M7, and nine tenths of the
+detailed router's first violations were on M2 and M3.
 
 Power grid and IR drop
 ----------------------
