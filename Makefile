@@ -139,6 +139,37 @@ views-bad:
 	grep -q '^FAIL  SDC views_unmatched_port.sdc read' $(BUILD)/logs/views_bad.log
 	grep -q '^FAIL  SDC views_sourced_helper.sdc alone' $(BUILD)/logs/views_bad.log
 
+# figures of the integration notes' clock, port and scan tables from the views of a run, one corner
+# per session: with both corners loaded the fast figures take the slow delays. The timer gives the
+# same figures on any thread count, so the report takes two.
+VIEWS_REPORT_CORNER ?= slow
+VIEWS_REPORT_RESULTS ?= $(RESULTS)
+VIEWS_REPORT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_views.tcl NUM_CORES=2
+.PHONY: views-report views-report-bad
+views-report:
+	$(VIEWS_REPORT) RUN_LOG_NAME_STEM=views_report_$(VIEWS_REPORT_CORNER) \
+		VIEWS_REPORT_CORNER=$(VIEWS_REPORT_CORNER) VIEWS_REPORT_RESULTS=$(abspath $(VIEWS_REPORT_RESULTS))
+
+# The report on bad copies of the views at SS: one without the Liberty model, one whose model lacks
+# frm_ready, so that the framer's input group matches no port. Each must fail before the timing.
+VIEWS_REPORT_BAD = $(BUILD)/tests/views_report
+views-report-bad:
+	rm -rf $(VIEWS_REPORT_BAD)
+	for case in no_lib no_port; do \
+		mkdir -p $(VIEWS_REPORT_BAD)/$$case/views; \
+		ln -s $(abspath $(VIEWS_REPORT_RESULTS))/views/* $(VIEWS_REPORT_BAD)/$$case/views/; \
+		ln -s $(abspath $(VIEWS_REPORT_RESULTS))/6_views_arrival_*.tcl $(VIEWS_REPORT_BAD)/$$case/; \
+		rm $(VIEWS_REPORT_BAD)/$$case/views/uplink_dfe_ss.lib; \
+	done
+	sed '/^    pin("frm_ready")/,/^    }$$/d' $(abspath $(VIEWS_REPORT_RESULTS))/views/uplink_dfe_ss.lib \
+		> $(VIEWS_REPORT_BAD)/no_port/views/uplink_dfe_ss.lib
+	! $(VIEWS_REPORT) RUN_LOG_NAME_STEM=views_report_no_lib VIEWS_REPORT_CORNER=slow \
+		VIEWS_REPORT_RESULTS=$(VIEWS_REPORT_BAD)/no_lib
+	grep -q '^FAIL  view uplink_dfe_ss.lib' $(BUILD)/logs/views_report_no_lib.log
+	! $(VIEWS_REPORT) RUN_LOG_NAME_STEM=views_report_no_port VIEWS_REPORT_CORNER=slow \
+		VIEWS_REPORT_RESULTS=$(VIEWS_REPORT_BAD)/no_port
+	grep -q '^FAIL  port group input framer' $(BUILD)/logs/views_report_no_port.log
+
 # timing at placement
 $(STAMPS)/3_report.sha: $(RESULTS)/3_5_detail_place.odb FORCE
 	$(call refresh_stamp,$(RESULTS)/3_5_detail_place.odb flow/scripts/report_place.tcl $(STAGE_COMMON))
