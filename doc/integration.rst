@@ -10,19 +10,22 @@ ring and the scan ports are on the south edge. The ports, registers and behaviou
 are specified in the interface specification, and the floorplan, clocking and
 budgets are derived in the specification.
 
-Every figure here is from run r06: the frozen RTL (6b158c6) taken to GDS by the
-flow of commit 419e475, with the views written from its final database by the
-``make views`` of commit dbad859. Run r06 is not signed off, and a later run will
-replace these views and figures. Two of its faults matter on the chip. In the r06
-netlist queue 2's two SRAMs are clocked through stream 1's clock gate, a fault of
-the flow that is fixed but not yet rerun, and hold misses by a few ps at FF, at
-``frm_ready`` among other places. The README lists what else is open.
+Every figure here is from run r08, release 1.0: the frozen RTL (6b158c6) taken
+to GDS by ``make signoff`` at commit 04f68d7 in a clean checkout, with the views
+that its ``make views`` wrote, read by ``make views-report`` (one corner per
+session) unless a figure names sign-off. The release is not signed off. Three
+misses matter on the chip: hold at FF by up to 5.7 ps on 36 endpoints, five of
+them at ``frm_ready``; five scan chain ends up to 64.6 ps from the port
+registers' mean clock arrival at SS; and six data pins inside queues 0 and 1 up
+to 364.6 ps of slew at SS. The README lists what else is open.
 
 Views
 -----
 
 ``make views`` writes the views into ``build/flow/results/views/`` and checks them
-(log ``build/flow/logs/6_views_check.log``). For a final database made elsewhere,
+(log ``build/flow/logs/6_views_check.log``), and ``make views-report
+VIEWS_REPORT_CORNER=slow`` (or ``fast``) prints the clock, port and scan figures of
+the tables below from them. For a final database made elsewhere,
 ``make -o build/flow/results/6_final.gds views`` keeps make from rebuilding the
 stages before it.
 
@@ -119,27 +122,27 @@ whose insertion delay is that mean arrival, the ideal-edge figure below at the
 chip's corner plus whatever its own driver's slew adds, and balance it against
 the neighbours' sinks. It must not balance against the
 earliest or latest sink inside. The earliest are the SRAM clock pins, which are
-clocked ahead of their registers on purpose, by 64 to 74 ps at SS (see Clocking in
-the specification).
+clocked ahead of their registers on purpose (see Clocking in the specification).
 
 =============================================  ==========  ==========  ============  ============
 figure (ps, capacitance in fF)                 ``clk``     ``clk``     ``ring_clk``  ``ring_clk``
                                                SS          FF          SS            FF
 =============================================  ==========  ==========  ============  ============
-pin capacitance                                11.71       12.01       11.00         11.31
-mean arrival, ``func``, SDC conditions         469.3       275.2       168.5         97.6
-mean arrival, ``shift``, SDC conditions        490.8       287.1       162.3         94.9
-mean arrival, ideal edge, no derate            447.8       265.7       147.1         88.0
-earliest and latest sink, ideal edge, rising   367 to 566  231 to 326  136 to 157    81 to 93
+pin capacitance                                2.42        2.88        10.59         10.89
+mean arrival, ``func``, SDC conditions         637.7       376.2       165.9         95.0
+mean arrival, ``shift``, SDC conditions        662.1       395.8       160.1         91.8
+mean arrival, ideal edge, no derate            615.1       366.3       144.7         85.5
+earliest and latest sink, ideal edge, rising   520 to 695  309 to 418  130 to 154    76 to 91
 =============================================  ==========  ==========  ============  ============
 
 The capacitances and the earliest and latest sink come from the Liberty models.
-The mean arrivals in SDC conditions are the ones that sign-off reports (its clock
-latency of r06 is the 469.3 ps at SS in ``func``) and that the SDC headers list.
-They take the ``BUFx4_ASAP7_75t_L`` driver of the SDC at the clock pin and lie
-midway between the early and the late derated arrival of each register. The ideal-edge means were measured in the same sessions as the Liberty
-models and under their conditions, so they are the ones to use with the models.
-The difference, 21.5 ps at SS, is mostly the driver.
+The mean arrivals in SDC conditions are the ones that sign-off reports (637.7 ps
+at SS in ``func`` in r08) and that the SDC headers list. They take the SDC's
+``BUFx4_ASAP7_75t_L`` driver and 10 fF load at the clock pin and lie midway
+between the early and the late derated arrival of each register. The ideal-edge
+means were measured under the models' conditions, with no load on the pins and
+no derate, so they are the ones to use with the models. The driver stays in
+them, and the difference, 22.6 ps at SS, is mostly the 10 fF load on it.
 
 ``ring_clk`` is asynchronous to ``clk``. Only the register ring's request and
 acknowledge handshake crosses between them, through two-flop synchronizers, with
@@ -156,12 +159,12 @@ at the pin. The flow counts each budget from the clock's arrival at the register
 nearest the mean, and once the derates apply OpenSTA takes the late arrival of that
 register for the ``-max`` delays and the early one for the ``-min`` delays. Each
 number adds that arrival to an input's budget or subtracts it from an output's,
-the late one at SS (499.4 ps for ``clk`` in ``func``) and the early one at FF, and
-its comment gives the arithmetic. The SDCs therefore reproduce the flow's port
-timing for setup at SS and for hold at FF. Timed with OpenSTA on the netlist and
-SPEF views, they give the same worst slack as the flow's ``func.sdc`` and
-``shift.sdc`` for every interface, within 1.6 ps, because the two sessions pick
-neighbouring reference registers. Sign-off also checks hold at SS, and no single
+the late one at SS (678.8 ps for ``clk`` in ``func``) and the early one at FF
+(353.0 ps), and its comment gives the arithmetic. The SDCs therefore reproduce the
+flow's port timing for setup at SS and for hold at FF. In r06 they gave the same
+worst slack as the flow's ``func.sdc`` and ``shift.sdc`` for every interface
+within 1.6 ps; that comparison was not repeated on r08's views. Sign-off also
+checks hold at SS, and no single
 number can serve both corners. At SS the ``-min`` numbers are about 180 ps early,
 so the inputs fail hold by that much and the outputs pass too easily. Setup at FF
 is off the same way, by the difference of the late arrivals. To time those
@@ -185,15 +188,15 @@ interface           ports                        outside  left    used  used  ho
                                                  delay    inside  SS    FF    margin    margin    SS, FF
                                                                               SS        FF
 ==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
-DDC                 ``ddc_valid``, ``ddc_data``  400      570     198   91    73        39        284, 13
-bin return          ``fft_bin_*`` inputs         450      520     164   81    78        31        270, 6
-framer              ``frm_ready``                500      470     231   132   73        21        148, -8
-symbol strobe       ``sym_strobe``               550      420     137   82    84        52        198, 25
-core reset          ``rst_n``                    550      420     284   175   88        43        46, 20
-register ring       ``ring_rst_n``,              4000     5700    576   301   52        34        5059, 28
+DDC                 ``ddc_valid``, ``ddc_data``  400      570     239   107   136       56        225, 19
+bin return          ``fft_bin_*`` inputs         450      520     204   94    115       45        211, 10
+framer              ``frm_ready``                500      470     315   175   89        33        67, -3
+symbol strobe       ``sym_strobe``               550      420     201   89    145       55        112, 18
+core reset          ``rst_n``                    550      420     259   129   146       58        54, 22
+register ring       ``ring_rst_n``,              4000     5700    512   281   37        21        5131, 17
                     ``ring_in_*``
-scan, ``clk``       ``scan_in[14:0]``            550      420     168   88    60        22        165, -6
-scan, ``ring_clk``  ``scan_in[15]``              550      9150    68    36    20        7         9035, 3
+scan, ``clk``       ``scan_in[14:0]``            550      420     270   143   112       56        41, 17
+scan, ``ring_clk``  ``scan_in[15]``              550      9150    197   94    152       67        8906, 61
 ==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
 
 Outputs, in ps:
@@ -202,20 +205,20 @@ Outputs, in ps:
 interface           ports                    outside  left    used  used  SDC slack
                                              delay    inside  SS    FF    SS, FF
 ==================  =======================  =======  ======  ====  ====  ===========
-FFT samples         ``fft_out_*``            450      520     197   94    320, 49
-bin return          ``fft_bin_ready``        450      520     199   96    318, 78
-framer              ``frm_*`` outputs        500      470     222   121   245, 54
-register ring       ``ring_out_*``           4000     5700    232   120   5460, 71
-scan, ``clk``       ``scan_out[14:0]``       550      420     275   156   139, 39
-scan, ``ring_clk``  ``scan_out[15]``         550      9150    180   89    8965, 77
+FFT samples         ``fft_out_*``            450      520     220   108   298, 58
+bin return          ``fft_bin_ready``        450      520     219   112   299, 90
+framer              ``frm_*`` outputs        500      470     183   103   287, 31
+register ring       ``ring_out_*``           4000     5700    235   119   5453, 69
+scan, ``clk``       ``scan_out[14:0]``       550      420     295   186   102, 52
+scan, ``ring_clk``  ``scan_out[15]``         550      9150    138   75    8966, 85
 ==================  =======================  =======  ======  ====  ====  ===========
 
-In the models the core reset uses the largest share of its inside time, 284 of
-420 ps at SS. The last column shows hold misses at FF on ``frm_ready`` and on the
-scan inputs. Sign-off found -6.3 ps at FF on 8 endpoints in r06, with its own
-extraction, the worst at ``frm_ready``. The models show these ports with small
-positive margins because they have no derates. The slowest input is ``scan_en``,
-whose paths need 781 ps after the mean arrival at SS. The flow gives them five
+In the models the framer's ``frm_ready`` uses the largest share of its inside
+time, 315 of 470 ps at SS. The last column shows a hold miss at FF on
+``frm_ready`` (-3 ps), and sign-off found -5.7 ps at FF on 36 endpoints in r08,
+five of them behind ``frm_ready``. The models show this port with a positive
+margin because they have no derates. The slowest input is ``scan_en``, whose
+paths need 825 ps after the mean arrival at SS. The flow gives them five
 core cycles, and the stand-alone SDCs hold ``scan_en`` constant in each mode (see
 Scan).
 
@@ -269,15 +272,24 @@ Scan
 
 Every flop is a scan flop, stitched into 16 chains. Chains 0 to 14 shift on
 ``clk`` and are stitched along the clock tree, so that neighbours share a leaf
-clock net; chain 15 shifts on ``ring_clk``. ``uplink_dfe.chains`` lists each chain
+clock net, with their ends moved by up to 48 flops towards the port registers'
+clock; chain 15 shifts on ``ring_clk``. ``uplink_dfe.chains`` lists each chain
 with its first and last flop, and the netlist carries the order.
 
 =======  ============  ======  =================================
 chains   clock         flops   ``scan_out`` against ``scan_in``
 =======  ============  ======  =================================
-0 to 5   ``clk``       1,204   same polarity
-6 to 14  ``clk``       1,203   inverted
-15       ``ring_clk``  65      inverted
+0        ``clk``       1,193   inverted
+1        ``clk``       1,173   inverted
+2        ``clk``       1,246   same polarity
+3        ``clk``       1,209   inverted
+4        ``clk``       1,199   inverted
+5        ``clk``       1,204   same polarity
+6        ``clk``       1,243   inverted
+7        ``clk``       1,129   inverted
+8        ``clk``       1,239   inverted
+9 to 14  ``clk``       1,203   inverted
+15       ``ring_clk``  64      same polarity
 =======  ============  ======  =================================
 
 The scan flop (SDFH) has only an inverting output, so each flop inverts the bit
@@ -298,7 +310,7 @@ Shift mode is ``scan_en`` at 1 with both clocks at up to 200 MHz, as
 The five-cycle rule holds for every change of ``scan_en``: no edge of ``clk`` or
 ``ring_clk`` may come within five core cycles (5 ns) after it, and ``scan_en`` must
 not change again in that time. The flow times ``scan_en`` paths as five core
-cycles long, and they need 781 ps at SS, more than one cycle. The stand-alone SDCs
+cycles long, and they need 825 ps at SS, more than one cycle. The stand-alone SDCs
 hold ``scan_en`` constant in each mode, so the chip's own SDC must carry that
 exception for the path from its scan controller, and the tester must keep the
 rule. Only the scan shift simulation checks it here.
@@ -312,19 +324,20 @@ apart, and each ``VDD`` strap lies 0.64 um east of a ``VSS`` strap, from x = 2.8
 (``VSS``) to 220.072 um (``VDD``). The block routes nothing above M7.
 
 The chip grid on M8 and M9 must drop vias onto every one of the 42 straps.
-Sign-off feeds each net over its M7 pins, and found a static drop of 0.54% on
-``VDD`` (3.8 mV of 0.7 V) and 0.53% on ``VSS`` at the sustained workload, against a
-limit of 3% per rail. The drop of the chip grid down to the straps comes on top of
+Sign-off feeds each net over its M7 pins, and found a static drop of 0.67% on
+``VDD`` (4.7 mV of 0.7 V) and 0.64% on ``VSS`` at the sustained workload in r08,
+against a limit of 3% per rail. The drop of the chip grid down to the straps comes on top of
 that and is the chip's to budget.
 
-At the sustained workload the block draws 49.2 mW at TT (r06 sign-off, a 45.7 us
-workload simulated on the final netlist with extracted parasitics). Of that,
-13.0 mW is the six SRAMs and 8.2 mW the clock network, and the leakage is 0.9 mW.
-The SRAM share matches the gated estimate in the specification's power section,
-most of which is the 2 mW per SRAM that the specification adds. It rests on the
-SRAMs' typical-only view, so the total is an estimate. The leakage in the Liberty
-models is 1.71 mW at SS and 0.84 mW at FF, the SRAMs' share again from the typical
-view.
+At the sustained workload the block draws 50.4 mW at TT (r08 sign-off, the
+workload simulated on the final netlist with extracted parasitics, 100% of pins
+annotated). In r06 the split was 13.0 mW for the six SRAMs, 8.2 mW for the clock
+network and 0.9 mW of leakage; it was not measured again. The SRAM share
+matches the gated estimate in the specification's power section, most of which
+is the 2 mW per SRAM that the specification adds. It rests on the SRAMs'
+typical-only view, so the total is an estimate. The leakage in the Liberty
+models is 1.82 mW at SS and 0.85 mW at FF, the SRAMs' share again from the
+typical view.
 
 Keep-outs
 ---------
