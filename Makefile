@@ -79,11 +79,10 @@ $(eval $(call stage,4_1_cts,cts,3_5_detail_place,$(TWO_CORNERS),flow/scripts/sca
 $(RESULTS)/4_1_cts.chains: $(RESULTS)/4_1_cts.odb
 $(eval $(call stage,5_1_global_route,global_route,4_1_cts,$(TWO_CORNERS)))
 $(eval $(call stage,5_2_detail_route,detail_route,5_1_global_route,$(TWO_CORNERS)))
-$(eval $(call stage,5_3_fill,fill,5_2_detail_route,$(TWO_CORNERS)))
-
-# An ECO on the routed database against extracted parasitics. Fill does not read it yet: it has
-# not been run on a routed database.
-$(eval $(call stage,5_3_eco,eco,5_2_detail_route,$(TWO_CORNERS)))
+# The ECO repairs slew, port skew and hold on the routed database against extracted parasitics by
+# threshold-flavour swaps, and fill, GDS and the views read its database.
+$(eval $(call stage,5_3_eco,eco,5_2_detail_route,$(TWO_CORNERS),flow/scripts/cts.tcl))
+$(eval $(call stage,5_4_fill,fill,5_3_eco,$(TWO_CORNERS)))
 
 floorplan: $(RESULTS)/2_6_scan.odb
 place: $(RESULTS)/3_5_detail_place.odb
@@ -94,7 +93,7 @@ eco: $(RESULTS)/5_3_eco.odb
 # GDS, streamed by the flow's KLayout step from the final DEF that the fill stage writes
 gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_3_fill.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/5_4_fill.odb
 	$(MEASURE) $(BUILD)/logs/6_gds.time $(ORFS) do-gds
 
 # hand-off views: GDS, LEF, Liberty at SS and FF, two netlists, SPEF, scan chains and a stand-alone

@@ -592,6 +592,19 @@ Global routing keeps back part of each layer's capacity: 60% of M2, 50% of M3,
 global routes filled 30% of M2 and M3 and 1% of M7, and nine tenths of the
 detailed router's first violations were on M2 and M3.
 
+The ECO stage works on the routed database against extracted wires at SS, TT and
+FF, and changes cells only between the library's three threshold flavours (R, L
+and SL), which share footprint and pins, so no cell moves and no wire changes. A
+detailed route after any change starts over on every net in OpenROAD and costs
+about as long as the first route, so the ECO keeps the routing as it is. It
+makes faster the drivers of pins beyond 90% of the 320 ps slew limit; it moves a
+port register that is more than 35 ps from the port registers' mean arrival at SS
+by the nearest clock cell ahead of it whose other port registers lie on the same
+side of the mean (slower for an early register, faster for a late one); and on
+each path with less than 3 ps of hold it makes slower the data cell with the
+most setup slack, if that slack is at least 20 ps. Fill, GDS and the views read
+its database.
+
 Power grid and IR drop
 ----------------------
 

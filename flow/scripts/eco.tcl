@@ -1,102 +1,397 @@
-# ECO on the routed database: slew, hold and setup repaired against extracted wires, and only the
-# changed nets routed again
+# ECO on the routed database against extracted parasitics, by threshold-voltage swaps only
+#
+# Each cell of the library comes in three threshold flavours of one footprint and one pin layout
+# (_R, _L, _SL, slowest first). Swapping a cell between them moves no cell and no wire, so the
+# detailed route stands as it is and no router pass runs: a detailed_route on this routed database
+# starts over on every net and took as long as the first route's first pass (about 50 minutes and
+# 36 GB for 571 hold buffers in an earlier trial of this stage).
+#
+# Three repairs, in this order, each against SS, TT and FF timing on the extracted wires:
+#  1. slew: a driver whose load sees more than ECO_SLEW_SHARE of the slew limit is made faster;
+#  2. port skew: the clock driver of a clk port register further than ECO_PORT_SKEW_PS from the
+#     port registers' mean arrival at SS is made slower (early register) or faster (late one);
+#  3. hold: on every path with less than ECO_HOLD_MARGIN_PS of hold slack, one data cell is made
+#     slower, the one with the most setup slack, and only where that slack is at least
+#     ECO_SETUP_GUARD_PS.
+# What cannot be repaired this way stays in the report at the end, and sign-off judges it.
 source [file join [file dirname [info script]] stage.tcl]
-open_stage 5_2_detail_route
+
+# Settings of this stage, read from the environment with these defaults
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set slew_share [setting ECO_SLEW_SHARE 0.9]
+set port_skew_ps [setting ECO_PORT_SKEW_PS 35]
+set hold_margin_ps [setting ECO_HOLD_MARGIN_PS 3]
+set setup_guard_ps [setting ECO_SETUP_GUARD_PS 20]
+set hold_rounds [setting ECO_HOLD_ROUNDS 12]
+
+# Sign-off times SS, TT and FF; the stages before this one time SS and FF only.
+set_thread_count $::env(NUM_CORES)
+set corners {slow typical fast}
+define_corners {*}$corners
+foreach corner $corners libs [list $::env(SLOW_LIB_FILES) \
+        [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] $::env(FAST_LIB_FILES)] {
+    foreach lib $libs {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(RESULTS_DIR)/5_2_detail_route.odb
+set ::clock_tree_built 1
+read_constraints
 set block [ord::get_db_block]
 
-# extracted parasitics
-# The extraction has one set of rules, and each corner reads it on its own, since one read_spef
-# for all corners left the fast corner's hold off by several ps in an earlier flow.
+# Extracted parasitics, read by each corner on its own
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_3_eco_extracted.spef
+set spef $::env(RESULTS_DIR)/5_3_eco.spef
 write_spef $spef
-foreach corner $::env(STAGE_CORNERS) {
+foreach corner $corners {
     read_spef -corner $corner $spef
 }
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Pins of every net, with the place of each instance, so that the nets that the repairs touch can
-# be found afterwards.
-proc net_pins {} {
+
+# The port registers and clock arrivals as the clock stage finds them: its procedures are taken
+# from cts.tcl by name, so that both stages count the same registers.
+proc source_procs {file names} {
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach name $names {
+        set start [lsearch -glob $lines "proc $name *"]
+        if {$start < 0} {
+            error "$file has no procedure $name"
+        }
+        set body [lindex $lines $start]
+        for {set line [expr {$start + 1}]} {![info complete $body]} {incr line} {
+            if {$line >= [llength $lines]} {
+                error "$file: procedure $name does not end"
+            }
+            append body \n [lindex $lines $line]
+        }
+        uplevel #0 $body
+    }
+}
+source_procs [file join [file dirname [info script]] cts.tcl] {port_registers timer_pin clock_arrival}
+
+# Worst slack at one corner, in ps
+proc corner_slack {corner min_max} {
+    set worst ""
+    foreach path_end [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "no timed path at $corner"
+    }
+    return [format %.2f $worst]
+}
+
+# Pins over the slew limit, parsed from the timer's report; a line that the parser does not know
+# stops the stage.
+proc slew_violators {} {
+    tee -quiet -variable text {report_check_types -max_slew -violators -max_count 1000000 -no_line_splits}
     set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line]
+                || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
             continue
         }
-        set terms {}
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin]} {
+            error "slew report line not understood: $line"
+        }
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+
+proc report_state {title} {
+    puts "== $title"
+    foreach corner $::corners {
+        puts [format "%-8s setup %8s ps  hold %8s ps" $corner [corner_slack $corner max] \
+            [corner_slack $corner min]]
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_state "routed database, extracted"
+
+# Flavours of a master, slowest first: the same name with another suffix
+set flavours {R L SL}
+proc flavour {master} {
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> suffix]} {
+        return ""
+    }
+    return $suffix
+}
+# Swaps an instance one flavour slower (step -1) or faster (step 1); false where there is none.
+array set swaps {slew 0 port_skew 0 hold 0}
+proc swap {inst step kind} {
+    set master [$inst getMaster]
+    set suffix [flavour $master]
+    if {$suffix eq ""} {
+        return 0
+    }
+    set index [expr {[lsearch $::flavours $suffix] + $step}]
+    if {$index < 0 || $index >= [llength $::flavours]} {
+        return 0
+    }
+    regsub {_(R|L|SL)$} [$master getName] _[lindex $::flavours $index] name
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+        return 0
+    }
+    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] [lindex [get_lib_cells */$name] 0]
+    incr ::swaps($kind)
+    puts "$kind: [$inst getName] [$master getName] -> $name"
+    return 1
+}
+
+# The instance that drives the net of a database pin or port
+proc driver {term} {
+    set net [$term getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# --- 1. slew ---------------------------------------------------------------------------------
+# A limit of ECO_SLEW_SHARE of the library's for this session, so that pins near the limit are
+# repaired too.
+set slew_limit_ps [setting ECO_SLEW_LIMIT_PS 320]
+set_max_transition [expr {$slew_share * $slew_limit_ps}] [current_design]
+for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    set seen {}
+    foreach name [slew_violators] {
+        if {[string first / $name] < 0} {
+            set inst [driver [sta::sta_to_db_port [get_ports $name]]]
+        } else {
+            set inst [driver [sta::sta_to_db_pin [get_pins $name]]]
+        }
+        if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
+            continue
+        }
+        dict set seen [$inst getName] 1
+        incr changed [swap $inst 1 slew]
+    }
+    if {$changed == 0} {
+        break
+    }
+}
+set slew_left [slew_violators]
+puts "slew: [llength $slew_left] pins over [expr {$slew_share * $slew_limit_ps}] ps left"
+
+# --- 2. port skew ----------------------------------------------------------------------------
+# Port registers of clk: behind every port but the clocks, scan_en (which reaches every scan
+# flop), the register ring's ports and scan chain 15, which run on ring_clk.
+set port_regs {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] ne "SIGNAL" || $name in {clk ring_clk scan_en scan_in[15] scan_out[15]}
+            || [string match ring_* $name]} {
+        continue
+    }
+    foreach register [port_registers [$port getNet] [expr {[$port getIoType] eq "INPUT"}]] {
+        # SRAMs and clock gates are no port registers: a gate's clock pin lies ahead of its
+        # registers' in the tree.
+        if {![[$register getMaster] isBlock] && ![string match ICG* [[$register getMaster] getName]]} {
+            dict set port_regs [$register getName] $register
+        }
+    }
+}
+puts "port registers of clk: [dict size $port_regs]"
+# Arrivals at SS, the latest corner, and each register's deviation from their mean
+proc port_deviations {registers} {
+    # The arrivals are read from the timer's paths, which a search brings up to date after swaps.
+    corner_slack slow max
+    set arrivals {}
+    foreach {name register} $registers {
+        dict set arrivals $name [clock_arrival [timer_pin $register CLK]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set deviations {}
+    dict for {name arrival} $arrivals {
+        dict set deviations $name [expr {$arrival - $mean}]
+    }
+    return $deviations
+}
+# The clock cells ahead of a register, nearest first, up to the clock port
+proc clock_drivers {register} {
+    set drivers {}
+    set iterm [$register findITerm CLK]
+    while {true} {
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+            return $drivers
+        }
+        set inst [driver $iterm]
+        if {$inst eq "NULL" || $inst in $drivers} {
+            error "no clock path from [$register getName] to a clock port"
+        }
+        lappend drivers $inst
+        set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$iterm eq "NULL"} {
+            error "clock cell [$inst getName] has no clock input"
+        }
+    }
+}
+# The port registers that a clock cell drives, through further clock cells
+proc clock_subtree_ports {inst} {
+    set found {}
+    set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    set pending [list [[$inst findITerm $output] getNet]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend terms [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                if {[dict exists $::port_regs [$load getName]]} {
+                    lappend found [$load getName]
+                }
+            } elseif {![$master isBlock]} {
+                foreach out [$load getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            }
         }
-        dict set pins [$net getName] [lsort $terms]
     }
-    return $pins
+    return $found
 }
-set before [net_pins]
-
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-
-# Only new and resized cells may move: the rest stay locked through legalization.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# The detailed router keeps the old wires of a net whose pins changed, so they are removed.
-set changed 0
-dict for {name terms} [net_pins] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# Each port register outside the tolerance moves by the nearest clock cell ahead of it that has a
+# slower (early register) or faster (late register) flavour left and whose other port registers
+# all lie on the same side of the mean, ECO_PORT_STEP_PS from the far edge of the tolerance.
+set port_step_ps [setting ECO_PORT_STEP_PS 10]
+for {set round 0} {$round < 8} {incr round} {
+    set deviations [port_deviations $port_regs]
+    set values [dict values $deviations]
+    puts [format "port skew round %d: deviations %.1f to %.1f ps" $round \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    set changed {}
+    dict for {name deviation} $deviations {
+        if {abs($deviation) <= $port_skew_ps} {
+            continue
         }
-        incr changed
+        set step [expr {$deviation < 0 ? -1 : 1}]
+        foreach inst [clock_drivers [dict get $port_regs $name]] {
+            if {[dict exists $changed [$inst getName]]} {
+                break
+            }
+            set group [lmap member [clock_subtree_ports $inst] {dict get $deviations $member}]
+            if {($step < 0 && [tcl::mathfunc::max {*}$group] + $port_step_ps > $port_skew_ps)
+                    || ($step > 0 && [tcl::mathfunc::min {*}$group] - $port_step_ps < -$port_skew_ps)} {
+                break
+            }
+            if {[swap $inst $step port_skew]} {
+                dict set changed [$inst getName] 1
+                break
+            }
+        }
+    }
+    if {[dict size $changed] == 0} {
+        break
     }
 }
-puts "nets changed by the ECO: $changed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
 
-set route_args [list \
-    -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
+# --- 3. hold ---------------------------------------------------------------------------------
+# The timer keeps the path ends of one search only until its next search or slack query, so each
+# corner's hold paths are first read as lists of their data cells, before any slack is asked for
+# and before the next corner is searched.
+proc hold_path_cells {corner} {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $::hold_margin_ps] {
+        set cells {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {![$pin is_top_level_port] && [sta::pin_direction $pin] eq "output"} {
+                lappend cells [sta::sta_to_db_inst [$pin instance]] [get_full_name $pin]
+            }
+        }
+        lappend paths $cells
+    }
+    return $paths
+}
+# On each path, the data cell with the most setup slack that can still be made slower, has at
+# least ECO_SETUP_GUARD_PS of it and drives an edge within ECO_SLEW_SHARE of the slew limit, unless
+# a cell of the path was made slower in this round already
+proc hold_candidate {cells touched} {
+    set best NULL
+    set best_slack ""
+    foreach {inst pin} $cells {
+        if {[dict exists $touched [$inst getName]]} {
+            return NULL
+        }
+        if {[flavour [$inst getMaster]] eq "R"} {
+            continue
+        }
+        # A slower cell also drives a slower edge: none near the slew limit is taken.
+        if {[get_property [get_pins $pin] slew_max] > $::slew_share * $::slew_limit_ps} {
+            continue
+        }
+        set slack [get_property [get_pins $pin] slack_max]
+        if {$slack < $::setup_guard_ps} {
+            continue
+        }
+        if {$best_slack eq "" || $slack > $best_slack} {
+            set best $inst
+            set best_slack $slack
+        }
+    }
+    return $best
+}
+for {set round 0} {$round < $hold_rounds} {incr round} {
+    set touched {}
+    set paths 0
+    set stuck 0
+    foreach corner $corners {
+        foreach cells [hold_path_cells $corner] {
+            incr paths
+            set inst [hold_candidate $cells $touched]
+            if {$inst eq "NULL"} {
+                incr stuck
+                continue
+            }
+            dict set touched [$inst getName] $inst
+        }
+    }
+    dict for {name inst} $touched {
+        swap $inst -1 hold
+    }
+    puts "hold round $round: $paths paths under $hold_margin_ps ps, [dict size $touched] cells\
+        made slower, $stuck paths without a candidate or with one made slower in this round"
+    if {[dict size $touched] == 0} {
+        break
+    }
 }
 
-# timing from the new routes, extracted again
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(STAGE_CORNERS) {
-    read_spef -corner $corner $spef
+# --- result ----------------------------------------------------------------------------------
+set_max_transition $slew_limit_ps [current_design]
+puts "swaps: slew $swaps(slew), port skew $swaps(port_skew), hold $swaps(hold)"
+set deviations [port_deviations $port_regs]
+puts [format "port registers at SS: deviations %.1f to %.1f ps from the mean" \
+    [tcl::mathfunc::min {*}[dict values $deviations]] [tcl::mathfunc::max {*}[dict values $deviations]]]
+report_state "after the ECO"
+foreach corner $corners {
+    set left [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $::hold_margin_ps]
+    puts "$corner: [llength $left] hold paths under $hold_margin_ps ps left"
+    foreach path_end [lrange $left 0 9] {
+        puts [format "  %8.2f ps  %s" [get_property $path_end slack] \
+            [get_full_name [get_property $path_end endpoint]]]
+    }
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# Buffers added here need their supply pins on the supply nets.
-global_connect
 save_stage 5_3_eco

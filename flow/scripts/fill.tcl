@@ -1,6 +1,6 @@
 # Filler cells in every empty site, then the final database and its checks
 source [file join [file dirname [info script]] stage.tcl]
-open_stage 5_2_detail_route
+open_stage 5_3_eco
 
 filler_placement $::env(FILL_CELLS)
 
@@ -8,9 +8,9 @@ filler_placement $::env(FILL_CELLS)
 # nets.
 global_connect
 require_supplies
-check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_3_check_placement.rpt
+check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_4_check_placement.rpt
 foreach net {VDD VSS} {
-    check_power_grid -net $net -error_file $::env(REPORTS_DIR)/5_3_grid_$net.rpt
+    check_power_grid -net $net -error_file $::env(REPORTS_DIR)/5_4_grid_$net.rpt
 }
 
 # Names of nets that equal an instance's name
@@ -34,4 +34,4 @@ puts "$renamed nets renamed apart from instances"
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
-save_stage 5_3_fill
+save_stage 5_4_fill
