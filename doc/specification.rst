@@ -557,9 +557,14 @@ uncertainty, while the fastest SDFH clock-to-QN at FF is about 27 to 35 ps.
 Clocked together, every SRAM input would miss hold by about 30 to 35 ps, and
 fixing that with delay cells would take about three buffers on each of 138 inputs
 per SRAM, or some 2,500 buffers in the channels. After the tree is built, the flow
-therefore moves each column gate's clock input to a free-running ``clk`` net
-within 40 um that clocks its SRAMs 80 ps at SS ahead of the earliest register that
-drives them. The lead shrinks at FF, where the tree is faster: with 60 ps, r06
+therefore moves each column gate's clock input to the free-running ``clk`` net
+within 40 um that clocks its SRAMs nearest 80 ps at SS ahead of the earliest
+register that drives them. The five nearest nets by estimate are each tried with
+the timer, beside the net where TritonCTS put the gate, because the estimate
+leaves out the slower edge at the gate and the load that it adds, and missed the
+lead by up to 95 ps in r08. A lead short of 80 ps counts three times as much as a
+longer one, since a short lead costs hold buffers and a long one only write-path
+time that the registers beside the pins do not need. The lead shrinks at FF, where the tree is faster: with 60 ps, r06
 kept about 20 ps at FF, and r07's first tree left queue 1 16 ps behind, because
 its gate hung on a trunk net. With 80 ps and the trunk excluded, r07's tree leads
 by 25 to 140 ps at SS and 4 to 85 ps at FF (estimated wires), and hold repair adds

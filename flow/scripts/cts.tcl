@@ -338,28 +338,30 @@ proc remove_unloaded_buffers {net} {
     }
 }
 
-# Moves a clock pin to the driver whose arrival, plus about 1 ps for every 2 um of wire from it,
-# comes nearest the target, and returns that driver.
-proc rehang {iterm target drivers} {
+# Free-running drivers within reach of a clock pin, nearest first by their arrival plus about 1 ps
+# for every 2 um of wire from them against the target.
+proc reach_candidates {iterm target drivers} {
     lassign [centre [$iterm getInst]] x y
-    set best ""
+    set ranked {}
     foreach {driver arrival point} $drivers {
         set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-        if {$distance > $::gate_reach} {
-            continue
-        }
-        set cost [expr {abs($arrival + $distance / 2000.0 - $target)}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $driver
-            set best_cost $cost
+        if {$distance <= $::gate_reach} {
+            lappend ranked [list $driver [expr {abs($arrival + $distance / 2000.0 - $target)}]]
         }
     }
-    if {$best eq ""} {
+    if {[llength $ranked] == 0} {
         error "no free-running clock driver within reach of [[$iterm getInst] getName]"
     }
-    $iterm disconnect
-    $iterm connect [[$best findITerm Y] getNet]
-    return $best
+    return [lmap item [lsort -real -index 1 $ranked] {lindex $item 0}]
+}
+
+proc sram_clock_arrival {gate} {
+    set latest 0
+    foreach word {word0 word1} {
+        set sram [[ord::get_db_block] findInst [string map [list u_sram_gate.u_icg u_sram_$word.u_ram] [$gate getName]]]
+        set latest [expr {max($latest, [clock_arrival [timer_pin $sram clk]])}]
+    }
+    return $latest
 }
 
 # Registers that drive the given nets through logic alone.
@@ -510,13 +512,19 @@ report_worst_slack -min
 
 # SRAM clocks ahead of their registers
 # Each SRAM needs 50 ps of hold on its inputs at every corner, and its inputs come from registers
-# beside it. Its column gate moves to a free-running clk net within 40 um whose arrival puts the
-# SRAM clock pins 80 ps ahead of the earliest of those registers at SS, so that hold is met without
-# a chain of buffers on every input. At FF the tree is faster and the lead shrinks to about half;
+# beside it. Its column gate moves to the free-running clk net within 40 um that puts the SRAM
+# clock pins nearest 80 ps ahead of the earliest of those registers at SS, or stays where TritonCTS
+# put it when no such net does better, so that hold is met without a chain of buffers on every
+# input. At FF the tree is faster and the lead shrinks to about half;
 # 60 ps left queue 1 16 ps behind its registers at FF in r07's first tree. The trunk buffers are
 # not used, since a gate's wire on them would shift every region below. The read side gains the
 # same time.
 set sram_lead 80
+set sram_trials 5
+proc lead_cost {lead} {
+    set short [expr {$::sram_lead - $lead}]
+    return [expr {$short > 0 ? 3 * $short : -$short}]
+}
 set gate_reach [expr {40 * [$block getDbUnitsPerMicron]}]
 set gate_drivers [tree_drivers clk]
 set left_nets {}
@@ -544,10 +552,35 @@ foreach inst [$block getInsts] {
         }
     }
     set target [expr {$earliest - $sram_lead - ($sram_arrival - $gate_arrival)}]
-    lappend left_nets [[[$inst findITerm CLK] getNet] getName]
-    set driver [rehang [$inst findITerm CLK] $target $gate_drivers]
-    puts [format "%s: registers from %.1f ps, SRAM clock %.1f ps, gate to %s for %.1f ps" \
-        [$inst getName] $earliest $sram_arrival [$driver getName] $target]
+    set gate_pin [$inst findITerm CLK]
+    lappend left_nets [[$gate_pin getNet] getName]
+
+    # The estimate leaves out the slower edge at the gate and the load that it adds to the driver,
+    # and r08's tree missed the lead by up to 95 ps on it. The nearest candidates are therefore
+    # tried with the timer, beside the net the gate is on. A lead short of the aim costs hold
+    # buffers on the SRAM inputs, while a longer one only takes write-path time that the registers
+    # beside the pins do not need, so a short lead counts three times as much.
+    set original [$gate_pin getNet]
+    set best $original
+    set best_lead [expr {$earliest - $sram_arrival}]
+    set best_cost [lead_cost $best_lead]
+    foreach driver [lrange [reach_candidates $gate_pin $target $gate_drivers] 0 $sram_trials-1] {
+        $gate_pin disconnect
+        $gate_pin connect [[$driver findITerm Y] getNet]
+        estimate_parasitics -placement
+        report_worst_slack -min
+        set lead [expr {$earliest - [sram_clock_arrival $inst]}]
+        puts [format "  on %s: lead %.1f ps" [$driver getName] $lead]
+        if {[lead_cost $lead] < $best_cost} {
+            set best [[$driver findITerm Y] getNet]
+            set best_lead $lead
+            set best_cost [lead_cost $lead]
+        }
+    }
+    $gate_pin disconnect
+    $gate_pin connect $best
+    puts [format "%s: registers from %.1f ps, SRAM clock %.1f ps before, gate on %s for a lead of %.1f ps" \
+        [$inst getName] $earliest $sram_arrival [$best getName] $best_lead]
 }
 foreach name $left_nets {
     set net [$block findNet $name]
