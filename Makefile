@@ -81,7 +81,7 @@ $(eval $(call stage,5_1_global_route,global_route,4_1_cts,$(TWO_CORNERS)))
 $(eval $(call stage,5_2_detail_route,detail_route,5_1_global_route,$(TWO_CORNERS)))
 # The ECO repairs slew, port skew and hold on the routed database against extracted parasitics by
 # threshold-flavour swaps, and fill, GDS and the views read its database.
-$(eval $(call stage,5_3_eco,eco,5_2_detail_route,$(TWO_CORNERS),flow/scripts/cts.tcl))
+$(eval $(call stage,5_3_eco,eco,5_2_detail_route,$(TWO_CORNERS),flow/scripts/cts.tcl flow/scripts/eco_extract.tcl))
 $(eval $(call stage,5_4_fill,fill,5_3_eco,$(TWO_CORNERS)))
 
 floorplan: $(RESULTS)/2_6_scan.odb

@@ -14,6 +14,11 @@
 #     slower, the one with the most setup slack, and only where that slack is at least
 #     ECO_SETUP_GUARD_PS.
 # What cannot be repaired this way stays in the report at the end, and sign-off judges it.
+#
+# The session's design-wide slew limit also covers the output ports, which have no limit of their
+# own in the library, with the SDC's 10 fF load: the ECO makes the port buffers faster where their
+# ports are slow, and its last report lists the ports that stay over 320 ps (r09: scan_out[11] at
+# 386 ps behind 22 fF of wire), which sign-off does not bound.
 source [file join [file dirname [info script]] stage.tcl]
 
 # Settings of this stage, read from the environment with these defaults
@@ -44,11 +49,10 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
-# Extracted parasitics, read by each corner on its own
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extracted parasitics from a session of its own (eco_extract.tcl), read by each corner on its own
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
 set spef $::env(RESULTS_DIR)/5_3_eco.spef
-write_spef $spef
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
@@ -305,6 +309,12 @@ for {set round 0} {$round < 8} {incr round} {
         break
     }
 }
+
+# The port budgets count from the register nearest the port registers' mean arrival, which the
+# SDC picks when it is read; after the moves above that register may no longer be the nearest
+# (r09's first ECO kept it and saw frm_ready's hold paths 6.5 ps better than sign-off), so the SDC
+# is read again.
+read_constraints
 
 # --- 3. hold ---------------------------------------------------------------------------------
 # The timer keeps the path ends of one search only until its next search or slack query, so each
