@@ -46,7 +46,18 @@ foreach corner $corners libs [list $::env(SLOW_LIB_FILES) \
 }
 read_db $::env(RESULTS_DIR)/5_2_detail_route.odb
 set ::clock_tree_built 1
-read_constraints
+
+# The flow's SDC repairs the scan_in paths against an input 30 ps early, a margin for wires that
+# were still estimates. On extracted wires the ECO takes sign-off's 0 again.
+proc read_eco_constraints {} {
+    read_constraints
+    set core_inputs {}
+    for {set chain 0} {$chain < 15} {incr chain} {
+        lappend core_inputs "scan_in\[$chain\]"
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $core_inputs]
+    set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_in[15]}]
+}
 set block [ord::get_db_block]
 
 # Extracted parasitics from a session of its own (eco_extract.tcl), read by each corner on its own
@@ -56,7 +67,9 @@ set spef $::env(RESULTS_DIR)/5_3_eco.spef
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
-
+# The SDC picks the register nearest the mean clock arrival as the port budgets' reference when it
+# is read, so it is read once the extracted wires are in.
+read_eco_constraints
 
 # The port registers and clock arrivals as the clock stage finds them: its procedures are taken
 # from cts.tcl by name, so that both stages count the same registers.
@@ -314,7 +327,7 @@ for {set round 0} {$round < 8} {incr round} {
 # SDC picks when it is read; after the moves above that register may no longer be the nearest
 # (r09's first ECO kept it and saw frm_ready's hold paths 6.5 ps better than sign-off), so the SDC
 # is read again.
-read_constraints
+read_eco_constraints
 
 # --- 3. hold ---------------------------------------------------------------------------------
 # The timer keeps the path ends of one search only until its next search or slack query, so each
