@@ -606,9 +606,19 @@ makes faster the drivers of pins beyond 90% of the 320 ps slew limit; it moves a
 port register that is more than 35 ps from the port registers' mean arrival at SS
 by the nearest clock cell ahead of it whose other port registers lie on the same
 side of the mean (slower for an early register, faster for a late one); and on
-each path with less than 3 ps of hold it makes slower the data cell with the
-most setup slack, if that slack is at least 20 ps. Fill, GDS and the views read
-its database.
+each path with less than 5 ps of hold it makes slower the data cell with the
+most setup slack, if that slack is at least 20 ps and its edge stays within 90%
+of the slew limit. The 5 ps cover twice the 2.1 ps by which sign-off found FF
+hold below the ECO's own figure in r09. Fill, GDS and the views read its
+database.
+
+The extraction runs in a session of its own, because OpenRCX rewrites the wires
+of the database that it extracts and drops their patch rectangles, which the GDS
+then lacks. The SDC is read once the extracted wires are in and again after the
+clock moves, since it takes the port budgets' reference register, the one
+nearest the mean clock arrival, from the arrivals that it sees. On extracted
+wires the ``scan_in`` hold paths are judged against sign-off's input delay of
+0, without the flow's 30 ps.
 
 Power grid and IR drop
 ----------------------

@@ -30,7 +30,9 @@ proc setting {name default} {
 }
 set slew_share [setting ECO_SLEW_SHARE 0.9]
 set port_skew_ps [setting ECO_PORT_SKEW_PS 35]
-set hold_margin_ps [setting ECO_HOLD_MARGIN_PS 3]
+# r09's ECO left FF hold at +3.0 ps by its own timing and sign-off found +0.9 ps, so the margin
+# covers that difference twice.
+set hold_margin_ps [setting ECO_HOLD_MARGIN_PS 5]
 set setup_guard_ps [setting ECO_SETUP_GUARD_PS 20]
 set hold_rounds [setting ECO_HOLD_ROUNDS 12]
 
