@@ -4,8 +4,8 @@ Runs
 One row per run that reached a stage. Slack is at the SS corner in ps, area in
 um2 (cells without macros, at synthesis where the run gives no other figure),
 overflow in global-route edges, DRC the router's count after detailed routing.
-For r04, r06, r07 and r08 the slack and area are sign-off's (extracted parasitics; hold is
-the worst of the SS, TT and FF corners, at SS for r04 and at FF for r06, r07 and r08). r01 ran at four streams, every later
+For r04 and r06 to r09 the slack and area are sign-off's (extracted parasitics; hold is
+the worst of the SS, TT and FF corners, at SS for r04 and at FF for r06 to r09). r01 ran at four streams, every later
 run at three.
 
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================
@@ -19,4 +19,5 @@ r05    6b158c6                     floorplan        \-      \-        \-      \-
 r06    419e475                     GDS, sign-off    +24.0   0         -6.3    0         0      16,164    r06_frozen_rtl_routed.rst
 r07    4c8da69, fill 4fbd4fe       GDS, sign-off    +36.8   0         -14.0   0         0      15,408    r07_clock_tree_from_floorplan.rst
 r08    04f68d7                     GDS, sign-off    +41.2   0         -5.7    0         0      15,705    r08_release_1_0.rst
+r09    ef0341f, r08's route        ECO, sign-off    +40.0   0         +0.9    0         0      15,705    r09_eco_on_r08.rst
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================

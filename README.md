@@ -12,49 +12,55 @@ streams and six SRAMs.
 
 Release 1.0 is commit 04f68d7, built by run r08: `make signoff RECORD=1` in a
 fresh clone of that commit with an empty build folder, start to end, in 5 h 10
-min (record in `runs/r08_release_1_0.rst`). Later commits change documents, records
-and the views report (its script and make target) only, so `make signoff` on
-them rebuilds the same database.
-**The design is not signed off.** The sign-off command ended
-`SIGNOFF OPEN uplink_dfe (not signed off): 24 passed; open: slack, clocks,
-electrical`: every miss is listed in `signoff/pending`, and three remain, each a
-few ps to tens of ps from its limit (hold at FF, port skew at SS, the slew of six
-data pins at SS). Of our own scripts, utilization (55.19% on the frozen outline)
-fails and is listed as well, so the run ended `sign-off failed: own-checks`; every
-other script passed. The hand-off views of the release are built by `make views`
-from that database.
+min (record in `runs/r08_release_1_0.rst`). Release 1.0 is not signed off: its
+sign-off ended `SIGNOFF OPEN` with hold at FF, port skew at SS and the slew of
+six data pins at SS open. The hand-off views of the release are built by
+`make views` from that database, and the integration notes give their figures.
+
+Since the release, the flow has an ECO stage on the routed database
+(`flow/scripts/eco.tcl`), which closes those three. Run r09 applied it to r08's
+routed database: `make signoff RECORD=1` at commit ef0341f (branch `r09`, the ECO
+without the SRAM gate change of `main`) on a copy of r08's build, whose stages up
+to detailed routing kept their input hashes and did not rerun. **Its sign-off
+ended `SIGNOFF PASS uplink_dfe: 28 passed`** (record in `runs/r09_eco_on_r08.rst`).
+Of our own scripts, utilization (55.19% on the frozen outline) still fails and is
+listed, so `make signoff` ended `sign-off failed: own-checks`; every other script
+passed. No release has been made from r09: it was not a run from an empty build,
+and `signoff run --release` was not run while our utilization check fails.
+`main` adds the SRAM gate change and a 5 ps ECO hold margin; a `make signoff`
+of `main` from an empty build (r10) has not finished (see below).
 
 ## Targets and results
 
-Figures come from r08 unless the row names another run; `runs/` holds the records
-and `runs/signoff.csv` the figures that the sign-off command recorded from r08.
+Figures come from r09 unless the row names another run; `runs/` holds the records
+and `runs/signoff.csv` the figures that the sign-off command recorded from r09.
 The sign-off targets are the specification's, kept in
 `signoff/uplink_dfe.limits.toml`.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, every mode | +41.2 ps after extraction | r08 sign-off | met |
-| hold at SS, TT and FF | no negative slack | SS +19.5 ps, TT +4.2 ps; FF -5.7 ps on 36 endpoints (75 ps in all) | r08 sign-off | not met at FF |
-| clock port skew | port registers within 50 ps of the mean arrival | SS: 5 of 454 up to 64.6 ps off, all scan chain ends; TT 49.4 ps, FF 40.7 ps | r08 sign-off | not met at SS |
-| clock slew | at most 60 ps at every corner | within at every corner | r08 sign-off | met |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 6 pins at SS up to 364.6 ps slew against 320 ps (queues 0 and 1); capacitance and fanout within | r08 sign-off | not met |
-| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6, RTL check 6 of 6 | r08 sign-off | met |
-| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 | r08 sign-off | met |
-| static IR drop | 3% per rail | the IR check passes (2 of 2) | r08 sign-off | met |
-| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r08 gate simulation (18 of 18 runs) | met |
+| core clock, setup | 1.0 GHz at SS, every mode | +40.0 ps after extraction | r09 sign-off | met |
+| hold at SS, TT and FF | no negative slack | SS +21.0 ps, TT +12.6 ps, FF +0.9 ps | r09 sign-off | met |
+| clock port skew | port registers within 50 ps of the mean arrival | SS 39.1 ps, TT 35.8 ps, FF 33.3 ps, none of 454 over | r09 sign-off | met |
+| clock slew | at most 60 ps at every corner | 40.0 ps at TT | r09 sign-off | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | slew 284.2 ps at SS against 320 ps; capacitance and fanout within | r09 sign-off | met |
+| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6, RTL check 6 of 6 | r09 sign-off | met |
+| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 | r09 sign-off | met |
+| static IR drop | 3% per rail | 0.67% (the IR check passes, 2 of 2) | r09 sign-off | met |
+| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r09 gate simulation (18 of 18 runs) | met |
 | DDC input rate | one sample per stream every 4.07 cycles, never stalled | 4.069 cycles | bench `workload` | met |
 | PRB rate | one PRB every 130.7 cycles per stream | 38.65 cycles | bench `workload` | met |
 | size | `STREAMS` 3 to 5, nearest 50,000 cells | 3 streams; 88,701 cells after synthesis | r08 | chosen, frozen |
-| every cell serves the function | no cell with an unused output | 0 of 100,008 cells on the final netlist, 0 on the synthesized netlist | r08, own script | met |
-| utilization | 56% at floorplan | 55.19% with scan flops on the frozen outline | r08, own script | not met |
+| every cell serves the function | no cell with an unused output | 0 of 100,008 cells on the final netlist, 0 on the synthesized netlist | r09 and r08, own script | met |
+| utilization | 56% at floorplan | 55.19% with scan flops on the frozen outline | r09, own script | not met |
 | outline | rectangle, 1:1 to 1.4:1, fixed at RTL freeze | core 221.454 x 185.220 um, 1.196; die 225.774 x 189.540 um | r05, r08 | met, frozen |
-| SLVT share | at most 32% of cells | 6.29% of 100,399 cells | r08, own script | met |
-| fanout | at most 24 loads on any net, registers cloned | 24 at most | r08, own script | met |
-| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 65.3 ps, from `gain_` to `acc_` | r08, own script | met |
-| scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r08, own script | met |
-| four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | r08, own script (RTL) | met |
-| power | estimate at the workload | 50.4 mW at TT (typical SRAM view, an estimate) | r08 sign-off | recorded |
-| coverage, mutants | 90% of lines and branches; the mutant bars | 100% and 100%; mutants pass | r08 sign-off, CI | met |
+| SLVT share | at most 32% of cells | 6.30% of 100,399 cells | r09, own script | met |
+| fanout | at most 24 loads on any net, registers cloned | 24 at most | r09, own script | met |
+| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 65.3 ps, from `gain_` to `acc_` | r09, own script | met |
+| scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r09, own script | met |
+| four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | r09, own script (RTL) | met |
+| power | estimate at the workload | 50.4 mW at TT (typical SRAM view, an estimate) | r09 sign-off | recorded |
+| coverage, mutants | 90% of lines and branches; the mutant bars | 100% and 100%; mutants pass | r09 sign-off, CI | met |
 
 The latency target is held on the netlist by the gate-level simulation, in which
 every bench run checks the constant latency. Flat timing across a hierarchy does
@@ -85,46 +91,51 @@ Closed:
 - Scan chains restitched along the clock tree, with the cuts moved to put chain
   ends near the port registers' mean clock arrival; the shift simulation passes
   on all 16 chains of the final netlist.
-- Hold at SS and TT, including the `scan_in` paths that missed in r07.
+- Hold at SS, TT and FF, port skew at every corner and slew at SS, by the ECO
+  stage on the routed database (threshold-flavour swaps against extracted SS, TT
+  and FF timing, no cell moved and no wire changed), which fill, GDS and the
+  views read: sign-off passes all three in r09.
+- `SIGNOFF PASS` for `uplink_dfe` on r09's database (r08's route with the ECO).
 - The hand-off views (`make views`) with their checks and bad inputs, and the
   report of their figures (`make views-report`).
 - Release 1.0 from a clean checkout with `make signoff` (r08).
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
-- Hold at FF: -5.7 ps on 36 endpoints after extraction, in queue 2's inbox to
-  slot registers, the framer's `frm_ready` input and two filter-to-AGC chain
-  links. The flow repairs hold with 15 ps of margin on estimated and
-  global-route wires, and extraction takes up to about 20 ps of it at FF.
-- Port skew at SS: 5 of 454 port registers more than 50 ps from the mean, worst
-  64.6 ps, all of them scan chain ends in streams 1 and 2 and in queue 1. The
-  restitch places the cuts by the tree's estimated arrivals, which were within
-  31 ps there, and the routed tree moved those subtrees by up to 35 ps more.
-- Slew at SS: six pins up to 364.6 ps against 320 ps, the outputs of two weak
-  AO21x1 gates that drive entry registers 84 um away from the SRAM read data in
-  queues 0 and 1; slew repair after hold repair did not see them on the
-  global-route estimate.
-- Utilization on the frozen outline is 55.19% against 56% +-0.5, since synthesis
-  no longer leaves 3,650 unused cells; the outline is frozen, and no cell is
-  added to reach a size.
+- Utilization on the frozen outline is 55.19% against 56% +-0.5 (our own
+  script, listed in `signoff/pending`), since synthesis no longer leaves 3,650
+  unused cells; the outline is frozen, and no cell is added to reach a size.
+- No `make signoff` from an empty build has yet given `SIGNOFF PASS`: r09 reused
+  r08's stages up to detailed routing by their input hashes. r10, `make signoff`
+  of `main` from an empty build, was stopped twice on this machine (its
+  top-level make by mistake during the clock tree, then its detailed route by
+  the kernel's out-of-memory killer while r09's sign-off ran beside it) and was
+  started again on the same build; it had not finished when these figures were
+  written.
+- No release after 1.0: `signoff run --release` was not run while our
+  utilization check fails, and r09 did not start from an empty build.
 - Detailed routing takes 3 h 10 min and 36 GB (11,416 s in r08), against the two
   hours aimed at. The layer adjustments and the lower placement density took a
   fifth of the first pass's violations and two fifths of the later ones away,
-  but the first passes route more wire and took longer.
-- The ECO stage (`make eco`) is not in the chain: OpenROAD's detailed router
-  routes the whole design again after any change, so an ECO costs about as much
-  as the first route.
-- Hold buffers: 9,064 at the tree and 656 at global routing, against 5,387 and
-  630 in r07 and the aim of less than half of r06's 13,735. The SRAM gate move
-  missed its lead for queue 2 and cost 816 of them; a fix (each gate tried on
-  five nets with the timer) cut the tree stage to 7,593 on r08's placement and is
-  not in the release's flow.
+  but the first passes route more wire and took longer. At 36 GB it leaves no
+  room for a sign-off run beside it on this 47 GB machine.
+- Hold buffers: 9,064 at the tree and 656 at global routing in r08, against the
+  aim of less than half of r06's 13,735. `main` tries each SRAM column gate on
+  its five nearest nets with the timer (7,593 at the tree and 489 at global
+  routing in r10's first stages); the data and scan inputs still need most of
+  them.
+- The integration notes and the hand-off views describe release 1.0 (r08). The
+  ECO moved some port registers' clocks by up to 30 ps and slowed 59 flops, so
+  the port timing of r09's views differs from the notes; they are renewed with
+  the next release.
 
 Known weaknesses:
 
 - The lock was not compared in r08, because its clone stood outside the project
-  folder; `signoff run --only lock` passes in the project's own checkout on the
-  same committed limits.
+  folder; r09 compared it (pass).
+- The ECO judges its work against the flow's SDC with sign-off's `scan_in` input
+  delay, one corner set in one session, and its hold figure at FF was 2.1 ps
+  above sign-off's in r09 (+3.0 against +0.9 ps); `main` keeps 5 ps.
 - The flow's SDC leaves `scan_en` free and gives its paths five core cycles. The
   scan shift simulation asserts that `scan_en` holds for five cycles around each
   change; nothing else holds the tester to it.
@@ -156,7 +167,7 @@ run shared the machine.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`
 (timing at placement in `build/flow/reports/3_place_timing.rpt`), `make cts`,
-`make route`, `make gds`, `make views` (GDS, LEF, Liberty at SS and FF, netlists,
+`make route`, `make eco` (the ECO on the routed database), `make gds`, `make views` (GDS, LEF, Liberty at SS and FF, netlists,
 SPEF, chain list and stand-alone SDCs in `build/flow/results/views/`, then their
 checks), `make views-report` (the integration notes' clock, port and scan
 figures from the views, `VIEWS_REPORT_CORNER=slow` or `fast`, one corner a
