@@ -133,6 +133,10 @@ Known weaknesses:
 
 - The lock was not compared in r08, because its clone stood outside the project
   folder; r09 compared it (pass).
+- Our two utilization scripts disagree: the floorplan check in CI allows 56% +-1
+  and passes 55.19%, while the sign-off script allows +-0.5 (the floorplan's
+  rounding only) and fails it. The specification's "56% starting" names no
+  tolerance; the failing, stricter one is the one listed.
 - The ECO judges its work against the flow's SDC with sign-off's `scan_in` input
   delay, one corner set in one session, and its hold figure at FF was 2.1 ps
   above sign-off's in r09 (+3.0 against +0.9 ps); `main` keeps 5 ps.
