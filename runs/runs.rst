@@ -4,8 +4,8 @@ Runs
 One row per run that reached a stage. Slack is at the SS corner in ps, area in
 um2 (cells without macros, at synthesis where the run gives no other figure),
 overflow in global-route edges, DRC the router's count after detailed routing.
-For r04 and r06 to r09 the slack and area are sign-off's (extracted parasitics; hold is
-the worst of the SS, TT and FF corners, at SS for r04 and at FF for r06 to r09). r01 ran at four streams, every later
+For r04 and r06 to r10 the slack and area are sign-off's (extracted parasitics; hold is
+the worst of the SS, TT and FF corners, at SS for r04 and at FF for r06 to r10). r01 ran at four streams, every later
 run at three.
 
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================
@@ -20,4 +20,5 @@ r06    419e475                     GDS, sign-off    +24.0   0         -6.3    0 
 r07    4c8da69, fill 4fbd4fe       GDS, sign-off    +36.8   0         -14.0   0         0      15,408    r07_clock_tree_from_floorplan.rst
 r08    04f68d7                     GDS, sign-off    +41.2   0         -5.7    0         0      15,705    r08_release_1_0.rst
 r09    ef0341f, r08's route        ECO, sign-off    +40.0   0         +0.9    0         0      15,705    r09_eco_on_r08.rst
+r10    78b284d                     ECO, sign-off    +34.7   0         +3.2    0         0      15,587    r10_signoff_pass.rst
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================

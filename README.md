@@ -8,7 +8,7 @@ floating point one PRB at a time, held in per-stream reorder queues of two SRAMs
 each, and sent to the eCPRI framer in ascending PRB order. This build has three
 streams and six SRAMs.
 
-![Routed layout of run r08, release 1.0](runs/r08/routed.png)
+![Routed layout of run r10](runs/r10/routed.png)
 
 Release 1.0 is commit 04f68d7, built by run r08: `make signoff RECORD=1` in a
 fresh clone of that commit with an empty build folder, start to end, in 5 h 10
@@ -18,49 +18,51 @@ six data pins at SS open. The hand-off views of the release are built by
 `make views` from that database, and the integration notes give their figures.
 
 Since the release, the flow has an ECO stage on the routed database
-(`flow/scripts/eco.tcl`), which closes those three. Run r09 applied it to r08's
-routed database: `make signoff RECORD=1` at commit ef0341f (branch `r09`, the ECO
-without the SRAM gate change of `main`) on a copy of r08's build, whose stages up
-to detailed routing kept their input hashes and did not rerun. **Its sign-off
-ended `SIGNOFF PASS uplink_dfe: 28 passed`** (record in `runs/r09_eco_on_r08.rst`).
-Of our own scripts, utilization (55.19% on the frozen outline) still fails and is
-listed, so `make signoff` ended `sign-off failed: own-checks`; every other script
-passed. No release has been made from r09: it was not a run from an empty build,
-and `signoff run --release` was not run while our utilization check fails.
-`main` adds the SRAM gate change and a 5 ps ECO hold margin; a `make signoff`
-of `main` from an empty build (r10) has not finished (see below).
+(`flow/scripts/eco.tcl`), which closes those three, and tries each SRAM column
+gate on several nets at the tree. **Run r10, `make signoff RECORD=1` of commit
+78b284d in a fresh clone with an empty build folder, ended `SIGNOFF PASS
+uplink_dfe: 28 passed`** (record in `runs/r10_signoff_pass.rst`). Its make was
+stopped twice on this machine and started again on the same build, with the
+finished stages' input hashes unchanged, so its databases are those of one
+uninterrupted run. Of our own scripts, utilization (55.19% on the frozen
+outline) still fails and is listed, so `make signoff` ended `sign-off failed:
+own-checks`; every other script passed. Later commits change documents and
+records only. Run r09 had given the same verdict with the ECO on r08's routed
+database (`runs/r09_eco_on_r08.rst`). No release has been made after 1.0:
+`signoff run --release` was not run while our utilization check fails, and the
+hand-off views and integration notes remain release 1.0's.
 
 ## Targets and results
 
-Figures come from r09 unless the row names another run; `runs/` holds the records
-and `runs/signoff.csv` the figures that the sign-off command recorded from r09.
+Figures come from r10 unless the row names another run; `runs/` holds the records
+and `runs/signoff.csv` the figures that the sign-off command recorded from r10.
 The sign-off targets are the specification's, kept in
 `signoff/uplink_dfe.limits.toml`.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, every mode | +40.0 ps after extraction | r09 sign-off | met |
-| hold at SS, TT and FF | no negative slack | SS +21.0 ps, TT +12.6 ps, FF +0.9 ps | r09 sign-off | met |
-| clock port skew | port registers within 50 ps of the mean arrival | SS 39.1 ps, TT 35.8 ps, FF 33.3 ps, none of 454 over | r09 sign-off | met |
-| clock slew | at most 60 ps at every corner | 40.0 ps at TT | r09 sign-off | met |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | slew 284.2 ps at SS against 320 ps; capacitance and fanout within | r09 sign-off | met |
-| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6, RTL check 6 of 6 | r09 sign-off | met |
-| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 | r09 sign-off | met |
-| static IR drop | 3% per rail | 0.67% (the IR check passes, 2 of 2) | r09 sign-off | met |
-| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r09 gate simulation (18 of 18 runs) | met |
+| core clock, setup | 1.0 GHz at SS, every mode | +34.7 ps after extraction | r10 sign-off | met |
+| hold at SS, TT and FF | no negative slack | SS +10.0 ps, TT +16.0 ps, FF +3.2 ps | r10 sign-off | met |
+| clock port skew | port registers within 50 ps of the mean arrival | SS 36.8 ps, TT 34.2 ps, FF 32.1 ps, none of 454 over | r10 sign-off | met |
+| clock slew | at most 60 ps at every corner | 40.4 ps at TT | r10 sign-off | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | slew 295.6 ps at SS against 320 ps; capacitance and fanout within | r10 sign-off | met |
+| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6, RTL check 6 of 6 | r10 sign-off | met |
+| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 | r10 sign-off | met |
+| static IR drop | 3% per rail | 0.66% (the IR check passes, 2 of 2) | r10 sign-off | met |
+| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r10 gate simulation (18 of 18 runs) | met |
 | DDC input rate | one sample per stream every 4.07 cycles, never stalled | 4.069 cycles | bench `workload` | met |
 | PRB rate | one PRB every 130.7 cycles per stream | 38.65 cycles | bench `workload` | met |
 | size | `STREAMS` 3 to 5, nearest 50,000 cells | 3 streams; 88,701 cells after synthesis | r08 | chosen, frozen |
-| every cell serves the function | no cell with an unused output | 0 of 100,008 cells on the final netlist, 0 on the synthesized netlist | r09 and r08, own script | met |
-| utilization | 56% at floorplan | 55.19% with scan flops on the frozen outline | r09, own script | not met |
+| every cell serves the function | no cell with an unused output | 0 of 98,376 cells on the final netlist, 0 on the synthesized netlist | r10, own script | met |
+| utilization | 56% at floorplan | 55.19% with scan flops on the frozen outline | r10, own script | not met |
 | outline | rectangle, 1:1 to 1.4:1, fixed at RTL freeze | core 221.454 x 185.220 um, 1.196; die 225.774 x 189.540 um | r05, r08 | met, frozen |
-| SLVT share | at most 32% of cells | 6.30% of 100,399 cells | r09, own script | met |
-| fanout | at most 24 loads on any net, registers cloned | 24 at most | r09, own script | met |
-| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 65.3 ps, from `gain_` to `acc_` | r09, own script | met |
-| scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r09, own script | met |
-| four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | r09, own script (RTL) | met |
-| power | estimate at the workload | 50.4 mW at TT (typical SRAM view, an estimate) | r09 sign-off | recorded |
-| coverage, mutants | 90% of lines and branches; the mutant bars | 100% and 100%; mutants pass | r09 sign-off, CI | met |
+| SLVT share | at most 32% of cells | 6.40% of 98,767 cells | r10, own script | met |
+| fanout | at most 24 loads on any net, registers cloned | 24 at most | r10, own script | met |
+| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 67.1 ps, from `gain_` to `acc_` | r10, own script | met |
+| scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r10, own script | met |
+| four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | r10, own script (RTL) | met |
+| power | estimate at the workload | 50.4 mW at TT (typical SRAM view, an estimate) | r10 sign-off | recorded |
+| coverage, mutants | 90% of lines and branches; the mutant bars | 100% and 100%; mutants pass | r10 sign-off, CI | met |
 
 The latency target is held on the netlist by the gate-level simulation, in which
 every bench run checks the constant latency. Flat timing across a hierarchy does
@@ -94,8 +96,9 @@ Closed:
 - Hold at SS, TT and FF, port skew at every corner and slew at SS, by the ECO
   stage on the routed database (threshold-flavour swaps against extracted SS, TT
   and FF timing, no cell moved and no wire changed), which fill, GDS and the
-  views read: sign-off passes all three in r09.
-- `SIGNOFF PASS` for `uplink_dfe` on r09's database (r08's route with the ECO).
+  views read: sign-off passes all three in r09 and r10.
+- `SIGNOFF PASS` for `uplink_dfe` from `make signoff` with an empty build (r10,
+  commit 78b284d), and before it on r08's route with the ECO (r09).
 - The hand-off views (`make views`) with their checks and bad inputs, and the
   report of their figures (`make views-report`).
 - Release 1.0 from a clean checkout with `make signoff` (r08).
@@ -105,29 +108,19 @@ Open:
 - Utilization on the frozen outline is 55.19% against 56% +-0.5 (our own
   script, listed in `signoff/pending`), since synthesis no longer leaves 3,650
   unused cells; the outline is frozen, and no cell is added to reach a size.
-- No `make signoff` from an empty build has yet given `SIGNOFF PASS`: r09 reused
-  r08's stages up to detailed routing by their input hashes. r10, `make signoff`
-  of `main` from an empty build, was stopped twice on this machine (its
-  top-level make by mistake during the clock tree, then its detailed route by
-  the kernel's out-of-memory killer while r09's sign-off ran beside it) and was
-  started again on the same build; it had not finished when these figures were
-  written.
 - No release after 1.0: `signoff run --release` was not run while our
-  utilization check fails, and r09 did not start from an empty build.
-- Detailed routing takes 3 h 10 min and 36 GB (11,416 s in r08), against the two
-  hours aimed at. The layer adjustments and the lower placement density took a
-  fifth of the first pass's violations and two fifths of the later ones away,
-  but the first passes route more wire and took longer. At 36 GB it leaves no
-  room for a sign-off run beside it on this 47 GB machine.
-- Hold buffers: 9,064 at the tree and 656 at global routing in r08, against the
-  aim of less than half of r06's 13,735. `main` tries each SRAM column gate on
-  its five nearest nets with the timer (7,593 at the tree and 489 at global
-  routing in r10's first stages); the data and scan inputs still need most of
-  them.
+  utilization check fails.
+- Detailed routing takes nearly three hours and 36 GB (10,637 s and 35.6 GB in
+  r10), against the two hours aimed at; the first two passes take two hours.
+  At 36 GB it leaves no room for a sign-off run beside it on this 47 GB machine
+  (r10's first route was ended by the out-of-memory killer that way).
+- Hold buffers: 7,593 at the tree and 489 at global routing in r10 (r08 9,064
+  and 656), with 10 of them on SRAM inputs, against the aim of less than half of
+  r06's 13,735; the data and scan inputs need most of them.
 - The integration notes and the hand-off views describe release 1.0 (r08). The
-  ECO moved some port registers' clocks by up to 30 ps and slowed 59 flops, so
-  the port timing of r09's views differs from the notes; they are renewed with
-  the next release.
+  ECO moves port registers' clocks by up to about 30 ps and slows launching
+  flops, so the port timing of r10's views differs from the notes; they are
+  renewed with the next release.
 
 Known weaknesses:
 
@@ -138,8 +131,9 @@ Known weaknesses:
   rounding only) and fails it. The specification's "56% starting" names no
   tolerance; the failing, stricter one is the one listed.
 - The ECO judges its work against the flow's SDC with sign-off's `scan_in` input
-  delay, one corner set in one session, and its hold figure at FF was 2.1 ps
-  above sign-off's in r09 (+3.0 against +0.9 ps); `main` keeps 5 ps.
+  delay, and its hold figure at FF was 2.1 ps above sign-off's in r09 (+3.0
+  against +0.9 ps) and 1.8 ps above in r10 (+5.0 against +3.2 ps), with 5 ps of
+  margin.
 - The flow's SDC leaves `scan_en` free and gives its paths five core cycles. The
   scan shift simulation asserts that `scan_en` holds for five cycles around each
   change; nothing else holds the tester to it.
@@ -165,9 +159,10 @@ beside the flow through global placement, register cloning and scan stitching,
 then the floorplan check (utilization, outline, keep-outs, pin sides, clock
 entry, SRAM orientation, routing layers, scan flops and chains) with its bad inputs,
 `signoff run --early` on the stitched database, a fourth bad input for the clock
-entry, and the unused-cell check on the synthesized netlist. It took 28
-minutes on this machine at commit 04f68d7, with 8 flow threads, while a routing
-run shared the machine.
+entry, and the unused-cell check on the synthesized netlist. It took 29
+minutes on this machine at commit 4ab5ee2, with 8 flow threads, while r10's
+detailed route shared the machine (CI ran in a 9 GB memory cgroup so that it
+could not starve the router).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`
 (timing at placement in `build/flow/reports/3_place_timing.rpt`), `make cts`,
