@@ -592,6 +592,16 @@ are repaired against an input 30 ps earlier than the sign-off constraints state.
 Slew and load are repaired with 20% margin on the limits, once more after hold
 repair, since hold buffers load the nets that they hang on.
 
+Hold repair takes the kit's delay cells first. ``HB4xp67`` gives 34 to 45 ps at
+FF in 0.102 um2, against 13 to 23 ps in 0.073 um2 for ``BUFx2``, the buffer that
+the repair takes otherwise, so one delay cell replaces two or three buffers. The
+platform bars every ``xp`` cell, so the bar is lifted for the hold repair alone,
+and plain buffers then repair the few paths on which a delay cell would break
+setup (about 70 ps at SS). After the tree the setup repair removes no
+buffer, since removing one would undo a hold repair, and hold is repaired once
+more after it. On r11's placement this took the hold buffers of the tree and
+global routing from 8,082 to 4,476 (record r12).
+
 Global routing keeps back part of each layer's capacity: 60% of M2, 50% of M3,
 30% of M4 and 20% of M5 to M7. With the platform's 25% on every layer, r07's
 global routes filled 30% of M2 and M3 and 1% of M7, and nine tenths of the

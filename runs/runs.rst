@@ -21,4 +21,5 @@ r07    4c8da69, fill 4fbd4fe       GDS, sign-off    +36.8   0         -14.0   0 
 r08    04f68d7                     GDS, sign-off    +41.2   0         -5.7    0         0      15,705    r08_release_1_0.rst
 r09    ef0341f, r08's route        ECO, sign-off    +40.0   0         +0.9    0         0      15,705    r09_eco_on_r08.rst
 r10    78b284d                     ECO, sign-off    +34.7   0         +3.2    0         0      15,587    r10_signoff_pass.rst
+r12    5ddffa1 + delay cells       global route     +4.9    0         +13.8   0         \-     \-        r12_hold_delay_cells.rst
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================

@@ -601,8 +601,16 @@ report_clock_latency -include_internal_latency
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # hold at both corners, then setup
+# The kit's delay cells (HB1xp67 to HB4xp67) give several buffers' delay in one cell; the
+# platform's *xp* bar keeps them out of every other repair.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# Where a delay cell would break setup, plain buffers finish the repair.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Removing buffers for setup would take hold buffers out again.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/4_1_check_placement.rpt
 

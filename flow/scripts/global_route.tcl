@@ -20,7 +20,11 @@ global_route \
 # Liberty's (0.32 ns at SS).
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
+# The kit's delay cells (HB1xp67 to HB4xp67) give several buffers' delay in one cell; the
+# platform's *xp* bar keeps them out of every other repair.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 # Hold buffers load the nets they hang on, so slew is repaired again after them; in r07 a weak
 # gate from the SRAM read data to queue 0's entry registers ended 6 ps over the limit.

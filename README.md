@@ -116,7 +116,11 @@ Open:
   (r10's first route was ended by the out-of-memory killer that way).
 - Hold buffers: 7,593 at the tree and 489 at global routing in r10 (r08 9,064
   and 656), with 10 of them on SRAM inputs, against the aim of less than half of
-  r06's 13,735; the data and scan inputs need most of them.
+  r06's 13,735; the data and scan inputs need most of them. Since then hold
+  repair takes the kit's delay cells first (`runs/r12_hold_delay_cells.rst`):
+  on r11's placement that gave 4,476 hold buffers through global routing against
+  8,082, with setup and hold met on estimated wires. No run with it has been
+  routed or signed off yet, so the figures in the table do not include it.
 - The integration notes and the hand-off views describe release 1.0 (r08). The
   ECO moves port registers' clocks by up to about 30 ps and slows launching
   flops, so the port timing of r10's views differs from the notes; they are
