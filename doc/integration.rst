@@ -10,14 +10,13 @@ ring and the scan ports are on the south edge. The ports, registers and behaviou
 are specified in the interface specification, and the floorplan, clocking and
 budgets are derived in the specification.
 
-Every figure here is from run r08, release 1.0: the frozen RTL (6b158c6) taken
-to GDS by ``make signoff`` at commit 04f68d7 in a clean checkout, with the views
+Every figure here is from run r11, release 1.1: the frozen RTL (6b158c6) taken
+to GDS by ``make signoff`` at commit 5ddffa1 in a clean checkout, with the views
 that its ``make views`` wrote, read by ``make views-report`` (one corner per
-session) unless a figure names sign-off. The release is not signed off. Three
-misses matter on the chip: hold at FF by up to 5.7 ps on 36 endpoints, five of
-them at ``frm_ready``; five scan chain ends up to 64.6 ps from the port
-registers' mean clock arrival at SS; and six data pins inside queues 0 and 1 up
-to 364.6 ps of slew at SS. The README lists what else is open.
+session) unless a figure names sign-off. The sign-off command passes on the
+release's database, with the release bars too. Our own utilization check misses
+(55.19% of the frozen outline against 56%), which changes nothing for the chip.
+The README lists what else is open.
 
 Views
 -----
@@ -128,16 +127,16 @@ clocked ahead of their registers on purpose (see Clocking in the specification).
 figure (ps, capacitance in fF)                 ``clk``     ``clk``     ``ring_clk``  ``ring_clk``
                                                SS          FF          SS            FF
 =============================================  ==========  ==========  ============  ============
-pin capacitance                                2.42        2.88        10.59         10.89
-mean arrival, ``func``, SDC conditions         637.7       376.2       165.9         95.0
-mean arrival, ``shift``, SDC conditions        662.1       395.8       160.1         91.8
-mean arrival, ideal edge, no derate            615.1       366.3       144.7         85.5
-earliest and latest sink, ideal edge, rising   520 to 695  309 to 418  130 to 154    76 to 91
+pin capacitance                                2.42        2.88        10.61         10.91
+mean arrival, ``func``, SDC conditions         636.7       375.2       166.0         95.1
+mean arrival, ``shift``, SDC conditions        658.7       393.8       160.3         91.9
+mean arrival, ideal edge, no derate            614.1       365.3       144.8         85.5
+earliest and latest sink, ideal edge, rising   477 to 695  290 to 418  130 to 154    76 to 91
 =============================================  ==========  ==========  ============  ============
 
 The capacitances and the earliest and latest sink come from the Liberty models.
-The mean arrivals in SDC conditions are the ones that sign-off reports (637.7 ps
-at SS in ``func`` in r08) and that the SDC headers list. They take the SDC's
+The mean arrivals in SDC conditions are the ones that sign-off reports (636.7 ps
+at SS in ``func`` in r11) and that the SDC headers list. They take the SDC's
 ``BUFx4_ASAP7_75t_L`` driver and 10 fF load at the clock pin and lie midway
 between the early and the late derated arrival of each register. The ideal-edge
 means were measured under the models' conditions, with no load on the pins and
@@ -159,11 +158,11 @@ at the pin. The flow counts each budget from the clock's arrival at the register
 nearest the mean, and once the derates apply OpenSTA takes the late arrival of that
 register for the ``-max`` delays and the early one for the ``-min`` delays. Each
 number adds that arrival to an input's budget or subtracts it from an output's,
-the late one at SS (678.8 ps for ``clk`` in ``func``) and the early one at FF
-(353.0 ps), and its comment gives the arithmetic. The SDCs therefore reproduce the
+the late one at SS (678.5 ps for ``clk`` in ``func``) and the early one at FF
+(351.5 ps), and its comment gives the arithmetic. The SDCs therefore reproduce the
 flow's port timing for setup at SS and for hold at FF. In r06 they gave the same
 worst slack as the flow's ``func.sdc`` and ``shift.sdc`` for every interface
-within 1.6 ps; that comparison was not repeated on r08's views. Sign-off also
+within 1.6 ps; that comparison was not repeated on later views. Sign-off also
 checks hold at SS, and no single
 number can serve both corners. At SS the ``-min`` numbers are about 180 ps early,
 so the inputs fail hold by that much and the outputs pass too easily. Setup at FF
@@ -188,15 +187,15 @@ interface           ports                        outside  left    used  used  ho
                                                  delay    inside  SS    FF    margin    margin    SS, FF
                                                                               SS        FF
 ==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
-DDC                 ``ddc_valid``, ``ddc_data``  400      570     239   107   136       56        225, 19
-bin return          ``fft_bin_*`` inputs         450      520     204   94    115       45        211, 10
-framer              ``frm_ready``                500      470     315   175   89        33        67, -3
-symbol strobe       ``sym_strobe``               550      420     201   89    145       55        112, 18
-core reset          ``rst_n``                    550      420     259   129   146       58        54, 22
-register ring       ``ring_rst_n``,              4000     5700    512   281   37        21        5131, 17
+DDC                 ``ddc_valid``, ``ddc_data``  400      570     238   106   138       54        225, 17
+bin return          ``fft_bin_*`` inputs         450      520     206   95    118       47        208, 10
+framer              ``frm_ready``                500      470     326   177   123       42        53, 6
+symbol strobe       ``sym_strobe``               550      420     196   84    139       51        117, 13
+core reset          ``rst_n``                    550      420     258   129   145       58        54, 21
+register ring       ``ring_rst_n``,              4000     5700    503   275   38        22        5140, 18
                     ``ring_in_*``
-scan, ``clk``       ``scan_in[14:0]``            550      420     270   143   112       56        41, 17
-scan, ``ring_clk``  ``scan_in[15]``              550      9150    197   94    152       67        8906, 61
+scan, ``clk``       ``scan_in[14:0]``            550      420     276   134   109       57        35, 18
+scan, ``ring_clk``  ``scan_in[15]``              550      9150    193   91    149       64        8910, 59
 ==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
 
 Outputs, in ps:
@@ -205,19 +204,19 @@ Outputs, in ps:
 interface           ports                    outside  left    used  used  SDC slack
                                              delay    inside  SS    FF    SS, FF
 ==================  =======================  =======  ======  ====  ====  ===========
-FFT samples         ``fft_out_*``            450      520     220   108   298, 58
-bin return          ``fft_bin_ready``        450      520     219   112   299, 90
-framer              ``frm_*`` outputs        500      470     183   103   287, 31
-register ring       ``ring_out_*``           4000     5700    235   119   5453, 69
-scan, ``clk``       ``scan_out[14:0]``       550      420     295   186   102, 52
-scan, ``ring_clk``  ``scan_out[15]``         550      9150    138   75    8966, 85
+FFT samples         ``fft_out_*``            450      520     219   108   300, 58
+bin return          ``fft_bin_ready``        450      520     213   109   307, 87
+framer              ``frm_*`` outputs        500      470     184   104   287, 34
+register ring       ``ring_out_*``           4000     5700    227   116   5460, 71
+scan, ``clk``       ``scan_out[14:0]``       550      420     250   159   139, 68
+scan, ``ring_clk``  ``scan_out[15]``         550      9150    138   75    8965, 85
 ==================  =======================  =======  ======  ====  ====  ===========
 
 In the models the framer's ``frm_ready`` uses the largest share of its inside
-time, 315 of 470 ps at SS. The last column shows a hold miss at FF on
-``frm_ready`` (-3 ps), and sign-off found -5.7 ps at FF on 36 endpoints in r08,
-five of them behind ``frm_ready``. The models show this port with a positive
-margin because they have no derates. The slowest input is ``scan_en``, whose
+time, 326 of 470 ps at SS, and it has the least hold slack at FF in the SDC
+timing, 6 ps. Sign-off's worst hold at FF inside the block is +3.2 ps in r11.
+The models show larger hold margins than the SDC timing because they have no
+derates. The slowest input is ``scan_en``, whose
 paths need 825 ps after the mean arrival at SS. The flow gives them five
 core cycles, and the stand-alone SDCs hold ``scan_en`` constant in each mode (see
 Scan).
@@ -324,15 +323,15 @@ apart, and each ``VDD`` strap lies 0.64 um east of a ``VSS`` strap, from x = 2.8
 (``VSS``) to 220.072 um (``VDD``). The block routes nothing above M7.
 
 The chip grid on M8 and M9 must drop vias onto every one of the 42 straps.
-Sign-off feeds each net over its M7 pins, and found a static drop of 0.67% on
-``VDD`` (4.7 mV of 0.7 V) and 0.64% on ``VSS`` at the sustained workload in r08,
+Sign-off feeds each net over its M7 pins, and found a static drop of 0.66% on
+``VDD`` (4.6 mV of 0.7 V) and 0.63% on ``VSS`` at the sustained workload in r11,
 against a limit of 3% per rail. The drop of the chip grid down to the straps comes on top of
 that and is the chip's to budget.
 
-At the sustained workload the block draws 50.4 mW at TT (r08 sign-off, the
+At the sustained workload the block draws 50.4 mW at TT (r11 sign-off, the
 workload simulated on the final netlist with extracted parasitics, 100% of pins
-annotated). In r06 the split was 13.0 mW for the six SRAMs, 8.2 mW for the clock
-network and 0.9 mW of leakage; it was not measured again. The SRAM share
+annotated), of which 13.0 mW are the six SRAMs, 9.8 mW the clock network and
+0.9 mW leakage. The SRAM share
 matches the gated estimate in the specification's power section, most of which
 is the 2 mW per SRAM that the specification adds. It rests on the SRAMs'
 typical-only view, so the total is an estimate. The leakage in the Liberty

@@ -4,9 +4,10 @@ Runs
 One row per run that reached a stage. Slack is at the SS corner in ps, area in
 um2 (cells without macros, at synthesis where the run gives no other figure),
 overflow in global-route edges, DRC the router's count after detailed routing.
-For r04 and r06 to r10 the slack and area are sign-off's (extracted parasitics; hold is
-the worst of the SS, TT and FF corners, at SS for r04 and at FF for r06 to r10). r01 ran at four streams, every later
-run at three.
+For r04 and r06 to r11 the slack and area are sign-off's (extracted parasitics;
+hold is the worst of the SS, TT and FF corners, at SS for r04 and at FF for r06
+to r11; r12's are the global-route stage's estimates). r01 ran at four streams,
+every later run at three.
 
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================
 run    commit                      stage            WNS     TNS       hold    overflow  DRC    area      record
@@ -21,5 +22,6 @@ r07    4c8da69, fill 4fbd4fe       GDS, sign-off    +36.8   0         -14.0   0 
 r08    04f68d7                     GDS, sign-off    +41.2   0         -5.7    0         0      15,705    r08_release_1_0.rst
 r09    ef0341f, r08's route        ECO, sign-off    +40.0   0         +0.9    0         0      15,705    r09_eco_on_r08.rst
 r10    78b284d                     ECO, sign-off    +34.7   0         +3.2    0         0      15,587    r10_signoff_pass.rst
+r11    5ddffa1                     ECO, sign-off    +34.7   0         +3.2    0         0      15,587    r11_release_1_1.rst
 r12    5ddffa1 + delay cells       global route     +4.9    0         +13.8   0         \-     \-        r12_hold_delay_cells.rst
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================

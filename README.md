@@ -8,61 +8,57 @@ floating point one PRB at a time, held in per-stream reorder queues of two SRAMs
 each, and sent to the eCPRI framer in ascending PRB order. This build has three
 streams and six SRAMs.
 
-![Routed layout of run r10](runs/r10/routed.png)
+![Routed layout of run r11](runs/r11/routed.png)
 
-Release 1.0 is commit 04f68d7, built by run r08: `make signoff RECORD=1` in a
-fresh clone of that commit with an empty build folder, start to end, in 5 h 10
-min (record in `runs/r08_release_1_0.rst`). Release 1.0 is not signed off: its
-sign-off ended `SIGNOFF OPEN` with hold at FF, port skew at SS and the slew of
-six data pins at SS open. The hand-off views of the release are built by
-`make views` from that database, and the integration notes give their figures.
+Release 1.1 is commit 5ddffa1, built by run r11: `make signoff RECORD=1` in a
+fresh clone of that commit with an empty build folder, from synthesis to GDS in
+4 h 58 min (record in `runs/r11_release_1_1.rst`). Its database passes the
+sign-off command with the release bars: **`signoff run --release` ended
+`SIGNOFF PASS uplink_dfe: 29 passed`**, and every figure equals r10's. The design
+is still not signed off in full, because one of our own scripts misses its
+target: utilization on the frozen outline is 55.19% against 56%. Every other
+script passes. The make's own sign-off step was killed by the machine's
+out-of-memory killer when the release check was started beside it, and was run
+again on the same build (see the record). The hand-off views of the release are
+built by `make views` from r11's database, and the integration notes give their
+figures.
 
-Since the release, the flow has an ECO stage on the routed database
-(`flow/scripts/eco.tcl`), which closes those three, and tries each SRAM column
-gate on several nets at the tree. **Run r10, `make signoff RECORD=1` of commit
-78b284d in a fresh clone with an empty build folder, ended `SIGNOFF PASS
-uplink_dfe: 28 passed`** (record in `runs/r10_signoff_pass.rst`). Its make was
-stopped twice on this machine and started again on the same build, with the
-finished stages' input hashes unchanged, so its databases are those of one
-uninterrupted run. Of our own scripts, utilization (55.19% on the frozen
-outline) still fails and is listed, so `make signoff` ended `sign-off failed:
-own-checks`; every other script passed. Later commits change documents and
-records only. Run r09 had given the same verdict with the ECO on r08's routed
-database (`runs/r09_eco_on_r08.rst`). No release has been made after 1.0:
-`signoff run --release` was not run while our utilization check fails, and the
-hand-off views and integration notes remain release 1.0's.
+Release 1.0 (commit 04f68d7, run r08) ended `SIGNOFF OPEN`. Since release 1.1,
+hold repair takes the kit's delay cells first (r12, judged at global routing and
+not yet routed), so the flow at the head of `main` differs from the release's.
 
 ## Targets and results
 
-Figures come from r10 unless the row names another run; `runs/` holds the records
-and `runs/signoff.csv` the figures that the sign-off command recorded from r10.
+Figures come from r11 (release 1.1, commit 5ddffa1) unless the row names another
+run; `runs/` holds the records and `runs/signoff.csv` the figures that the
+sign-off command recorded.
 The sign-off targets are the specification's, kept in
 `signoff/uplink_dfe.limits.toml`.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, every mode | +34.7 ps after extraction | r10 sign-off | met |
-| hold at SS, TT and FF | no negative slack | SS +10.0 ps, TT +16.0 ps, FF +3.2 ps | r10 sign-off | met |
-| clock port skew | port registers within 50 ps of the mean arrival | SS 36.8 ps, TT 34.2 ps, FF 32.1 ps, none of 454 over | r10 sign-off | met |
-| clock slew | at most 60 ps at every corner | 40.4 ps at TT | r10 sign-off | met |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | slew 295.6 ps at SS against 320 ps; capacitance and fanout within | r10 sign-off | met |
-| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6, RTL check 6 of 6 | r10 sign-off | met |
-| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 | r10 sign-off | met |
-| static IR drop | 3% per rail | 0.66% (the IR check passes, 2 of 2) | r10 sign-off | met |
-| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r10 gate simulation (18 of 18 runs) | met |
+| core clock, setup | 1.0 GHz at SS, every mode | +34.7 ps after extraction | r11 sign-off | met |
+| hold at SS, TT and FF | no negative slack | SS +10.0 ps, TT +16.0 ps, FF +3.2 ps | r11 sign-off | met |
+| clock port skew | port registers within 50 ps of the mean arrival | SS 36.8 ps, TT 34.2 ps, FF 32.1 ps, none of 454 over | r11 sign-off | met |
+| clock slew | at most 60 ps at every corner | 40.4 ps at TT | r11 sign-off | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | slew 295.6 ps at SS against 320 ps; capacitance and fanout within | r11 sign-off | met |
+| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6, RTL check 6 of 6 | r11 sign-off | met |
+| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 | r11 sign-off | met |
+| static IR drop | 3% per rail | 0.66% (the IR check passes, 2 of 2) | r11 sign-off | met |
+| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r11 gate simulation (18 of 18 runs) | met |
 | DDC input rate | one sample per stream every 4.07 cycles, never stalled | 4.069 cycles | bench `workload` | met |
 | PRB rate | one PRB every 130.7 cycles per stream | 38.65 cycles | bench `workload` | met |
 | size | `STREAMS` 3 to 5, nearest 50,000 cells | 3 streams; 88,701 cells after synthesis | r08 | chosen, frozen |
-| every cell serves the function | no cell with an unused output | 0 of 98,376 cells on the final netlist, 0 on the synthesized netlist | r10, own script | met |
-| utilization | 56% at floorplan | 55.19% with scan flops on the frozen outline | r10, own script | not met |
+| every cell serves the function | no cell with an unused output | 0 of 98,376 cells on the final netlist, 0 on the synthesized netlist | r11, own script | met |
+| utilization | 56% at floorplan | 55.19% with scan flops on the frozen outline | r11, own script | not met, out of reach (see below) |
 | outline | rectangle, 1:1 to 1.4:1, fixed at RTL freeze | core 221.454 x 185.220 um, 1.196; die 225.774 x 189.540 um | r05, r08 | met, frozen |
-| SLVT share | at most 32% of cells | 6.40% of 98,767 cells | r10, own script | met |
-| fanout | at most 24 loads on any net, registers cloned | 24 at most | r10, own script | met |
-| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 67.1 ps, from `gain_` to `acc_` | r10, own script | met |
-| scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r10, own script | met |
-| four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | r10, own script (RTL) | met |
-| power | estimate at the workload | 50.4 mW at TT (typical SRAM view, an estimate) | r10 sign-off | recorded |
-| coverage, mutants | 90% of lines and branches; the mutant bars | 100% and 100%; mutants pass | r10 sign-off, CI | met |
+| SLVT share | at most 32% of cells | 6.40% of 98,767 cells | r11, own script | met |
+| fanout | at most 24 loads on any net, registers cloned | 24 at most | r11, own script | met |
+| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 67.1 ps, from `gain_` to `acc_` | r11, own script | met |
+| scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r11, own script | met |
+| four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | r11, own script (RTL) | met |
+| power | estimate at the workload | 50.4 mW at TT (typical SRAM view, an estimate) | r11 sign-off | recorded |
+| coverage, mutants | 90% of lines and branches; the mutant bars | 100% and 100%; mutants pass | r11 sign-off, CI | met |
 
 The latency target is held on the netlist by the gate-level simulation, in which
 every bench run checks the constant latency. Flat timing across a hierarchy does
@@ -96,35 +92,37 @@ Closed:
 - Hold at SS, TT and FF, port skew at every corner and slew at SS, by the ECO
   stage on the routed database (threshold-flavour swaps against extracted SS, TT
   and FF timing, no cell moved and no wire changed), which fill, GDS and the
-  views read: sign-off passes all three in r09 and r10.
-- `SIGNOFF PASS` for `uplink_dfe` from `make signoff` with an empty build (r10,
-  commit 78b284d), and before it on r08's route with the ECO (r09).
+  views read: sign-off passes all three in r09, r10 and r11.
+- `SIGNOFF PASS` for `uplink_dfe` from `make signoff` with an empty build: r11
+  at commit 5ddffa1 in a clean checkout, with the release bars too, r10 at
+  commit 78b284d, and before them on r08's route with the ECO (r09).
 - The hand-off views (`make views`) with their checks and bad inputs, and the
   report of their figures (`make views-report`).
-- Release 1.0 from a clean checkout with `make signoff` (r08).
+- Releases 1.0 (r08) and 1.1 (r11), each from a clean checkout with `make
+  signoff`, and the integration notes renewed from release 1.1's views.
 
 Open:
 
 - Utilization on the frozen outline is 55.19% against 56% +-0.5 (our own
-  script, listed in `signoff/pending`), since synthesis no longer leaves 3,650
-  unused cells; the outline is frozen, and no cell is added to reach a size.
-- No release after 1.0: `signoff run --release` was not run while our
-  utilization check fails.
-- Detailed routing takes nearly three hours and 36 GB (10,637 s and 35.6 GB in
-  r10), against the two hours aimed at; the first two passes take two hours.
+  script, listed in `signoff/pending`), so the design is not signed off in
+  full. The outline was sized at the RTL freeze to 56.02% on a netlist that
+  still held 3,650 cells whose outputs drove nothing, and synthesis no longer
+  leaves them. Reaching 56% again would take a smaller outline, which the
+  specification's die goals forbid, or cells added to reach a size, which it
+  rules out, so the miss is out of reach and stays listed with its figure.
+- Detailed routing takes about three hours and 36 GB (10,637 s and 35.6 GB in
+  r10, 11,658 s and 36.3 GB in r11 beside other work), against the two hours
+  aimed at; pin access takes 14 minutes and the first two passes two hours.
   At 36 GB it leaves no room for a sign-off run beside it on this 47 GB machine
-  (r10's first route was ended by the out-of-memory killer that way).
-- Hold buffers: 7,593 at the tree and 489 at global routing in r10 (r08 9,064
+  (r10's first route was ended by the out-of-memory killer that way), and two
+  sign-off runs side by side do not fit either (r11's).
+- Hold buffers: 7,593 at the tree and 489 at global routing in r10 and r11 (r08 9,064
   and 656), with 10 of them on SRAM inputs, against the aim of less than half of
   r06's 13,735; the data and scan inputs need most of them. Since then hold
   repair takes the kit's delay cells first (`runs/r12_hold_delay_cells.rst`):
   on r11's placement that gave 4,476 hold buffers through global routing against
   8,082, with setup and hold met on estimated wires. No run with it has been
   routed or signed off yet, so the figures in the table do not include it.
-- The integration notes and the hand-off views describe release 1.0 (r08). The
-  ECO moves port registers' clocks by up to about 30 ps and slows launching
-  flops, so the port timing of r10's views differs from the notes; they are
-  renewed with the next release.
 
 Known weaknesses:
 
@@ -163,8 +161,8 @@ beside the flow through global placement, register cloning and scan stitching,
 then the floorplan check (utilization, outline, keep-outs, pin sides, clock
 entry, SRAM orientation, routing layers, scan flops and chains) with its bad inputs,
 `signoff run --early` on the stitched database, a fourth bad input for the clock
-entry, and the unused-cell check on the synthesized netlist. It took 29
-minutes on this machine at commit 4ab5ee2, with 8 flow threads, while r10's
+entry, and the unused-cell check on the synthesized netlist. It took 32
+minutes on this machine at commit a52ddd4, with 8 flow threads, while r11's
 detailed route shared the machine (CI ran in a 9 GB memory cgroup so that it
 could not starve the router).
 
@@ -185,9 +183,10 @@ models, outside CI, about 9 minutes). `make own-checks-bad` and
 `make scan-shift-broken` run our own scripts on their bad inputs. Every stage
 reruns when the content of its inputs changes, and every stage runs on 8 threads,
 the only count at which its results repeat. `build/` may be a link to a cache
-folder. `make signoff` from an empty build took 5 h 10 min in r08: 4 h 28 min
-to GDS (stage times added), of which 3 h 10 min in detailed routing on 8 threads with a 36 GB peak,
-then 32 minutes of sign-off beside the views and 10 minutes of our own scripts.
+folder. `make signoff` from an empty build took 4 h 58 min to GDS in r11 (stage
+times added, some stages beside other work), of which 3 h 14 min in detailed
+routing on 8 threads with a 36 GB peak, then about 29 minutes of sign-off beside
+the views and 10 minutes of our own scripts.
 
 Tools this project needs, all installed on the build machine:
 
