@@ -29,10 +29,11 @@ MEASURE = mkdir -p $(BUILD)/logs && env time -f '%e s elapsed, %M kB peak' -o
 all: place-report
 
 # Stages rerun when the content of their inputs changes, not their dates: each stage's stamp holds
-# the hashes of its inputs and is rewritten only when they differ.
+# the hashes of its inputs and is rewritten only when they differ. Paths are written relative to the
+# checkout, so that a build folder still matches from a checkout at another path.
 define refresh_stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(1) > $@.new
+	@sha256sum $(1) | sed 's| $(CURDIR)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

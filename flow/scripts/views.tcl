@@ -428,6 +428,12 @@ if {$step eq "arrival"} {
     exit
 }
 
+# write_timing_model counts a port's driving cell into every arc, and set_drive 0 leaves the cell
+# in place, so the model sessions read the SDC with set_driving_cell as a no-op. With BUFx4 on the
+# clock port, r11's SS model came out 7 to 8 ps late on clock-to-output and setup.
+rename set_driving_cell set_driving_cell_unused
+proc set_driving_cell {args} {}
+
 open_stage 6_final
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -442,11 +448,9 @@ read_spef $views/uplink_dfe.spef
 
 # Liberty model with ideal edges at the pins. write_timing_model leaves out the derates and the
 # uncertainty itself. It counts the SDC's 10 fF port loads into the pin capacitances, though, and into
-# the clock-to-output tables once the timing has been updated, so the loads and drivers are removed
-# first.
+# the clock-to-output tables once the timing has been updated, so the loads are removed first.
 set_load 0 [all_inputs]
 set_load 0 [all_outputs]
-set_drive 0 [all_inputs]
 set label [dict get {slow ss fast ff} $corner]
 set lib $views/uplink_dfe_$label.lib
 write_timing_model -library_name uplink_dfe_$label -cell_name uplink_dfe $lib
