@@ -151,16 +151,22 @@ views-report:
 		VIEWS_REPORT_CORNER=$(VIEWS_REPORT_CORNER) VIEWS_REPORT_RESULTS=$(abspath $(VIEWS_REPORT_RESULTS))
 
 # The report on bad copies of the views at SS: one without the Liberty model, one whose model lacks
-# frm_ready, so that the framer's input group matches no port. Each must fail before the timing.
+# frm_ready, so that the framer's input group matches no port, and one whose ideal-edge file has no
+# figure for clk. Each must fail before the timing.
 VIEWS_REPORT_BAD = $(BUILD)/tests/views_report
 views-report-bad:
 	rm -rf $(VIEWS_REPORT_BAD)
-	for case in no_lib no_port; do \
+	for case in no_lib no_port no_ideal; do \
 		mkdir -p $(VIEWS_REPORT_BAD)/$$case/views; \
 		ln -s $(abspath $(VIEWS_REPORT_RESULTS))/views/* $(VIEWS_REPORT_BAD)/$$case/views/; \
 		ln -s $(abspath $(VIEWS_REPORT_RESULTS))/6_views_arrival_*.tcl $(VIEWS_REPORT_BAD)/$$case/; \
+		ln -s $(abspath $(VIEWS_REPORT_RESULTS))/6_views_ideal_*.tcl $(VIEWS_REPORT_BAD)/$$case/; \
 		rm $(VIEWS_REPORT_BAD)/$$case/views/uplink_dfe_ss.lib; \
 	done
+	sed 's/^clk [^ ]*/clk {}/' $(abspath $(VIEWS_REPORT_RESULTS))/6_views_ideal_slow.tcl \
+		> $(VIEWS_REPORT_BAD)/no_ideal/6_views_ideal_slow.tcl.new
+	mv -f $(VIEWS_REPORT_BAD)/no_ideal/6_views_ideal_slow.tcl.new $(VIEWS_REPORT_BAD)/no_ideal/6_views_ideal_slow.tcl
+	cp $(abspath $(VIEWS_REPORT_RESULTS))/views/uplink_dfe_ss.lib $(VIEWS_REPORT_BAD)/no_ideal/views/
 	sed '/^    pin("frm_ready")/,/^    }$$/d' $(abspath $(VIEWS_REPORT_RESULTS))/views/uplink_dfe_ss.lib \
 		> $(VIEWS_REPORT_BAD)/no_port/views/uplink_dfe_ss.lib
 	! $(VIEWS_REPORT) RUN_LOG_NAME_STEM=views_report_no_lib VIEWS_REPORT_CORNER=slow \
@@ -169,6 +175,9 @@ views-report-bad:
 	! $(VIEWS_REPORT) RUN_LOG_NAME_STEM=views_report_no_port VIEWS_REPORT_CORNER=slow \
 		VIEWS_REPORT_RESULTS=$(VIEWS_REPORT_BAD)/no_port
 	grep -q '^FAIL  port group input framer' $(BUILD)/logs/views_report_no_port.log
+	! $(VIEWS_REPORT) RUN_LOG_NAME_STEM=views_report_no_ideal VIEWS_REPORT_CORNER=slow \
+		VIEWS_REPORT_RESULTS=$(VIEWS_REPORT_BAD)/no_ideal
+	grep -q '^FAIL  ideal mean' $(BUILD)/logs/views_report_no_ideal.log
 
 # timing at placement
 $(STAMPS)/3_report.sha: $(RESULTS)/3_5_detail_place.odb FORCE

@@ -17,7 +17,8 @@ set netlist $views/uplink_dfe.v
 set spef $views/uplink_dfe.spef
 set chains_file $views/uplink_dfe.chains
 set arrival_files [dict create func $results/6_views_arrival_${corner}_func.tcl shift $results/6_views_arrival_${corner}_shift.tcl]
-foreach file [list $lib_file $netlist $spef $chains_file {*}[dict values $arrival_files] $func_sdc] {
+set ideal_file $results/6_views_ideal_$corner.tcl
+foreach file [list $lib_file $netlist $spef $chains_file {*}[dict values $arrival_files] $ideal_file $func_sdc] {
     set found [file readable $file]
     result $found "view [file tail $file]" [expr {$found ? $file : "missing: $file"}]
 }
@@ -40,6 +41,20 @@ dict for {mode file} $arrival_files {
                 dict set arrivals $mode $clock $key $value
             }
         }
+    }
+}
+
+# Ideal-edge means, measured in the Liberty sessions: no port loads, no driving cell, no derate. The
+# SDC's driving cell cannot be taken off once read, so this session does not measure them itself.
+set handle [open $ideal_file]
+set text [read $handle]
+close $handle
+set ideal {}
+foreach clock $clocks {
+    if {[catch {dict get $text $clock} value] || ![string is double -strict $value]} {
+        result 0 "ideal mean" "no mean arrival of $clock in $ideal_file"
+    } else {
+        dict set ideal $clock $value
     }
 }
 
@@ -311,22 +326,6 @@ foreach {way name pattern} $groups {
         }
     }
     dict set slack "$way $name" [list $worst $point]
-}
-
-# Ideal-edge means under the Liberty sessions' conditions: no port loads, set_drive 0, no derate.
-# The timer keeps each net's parasitics reduced with the port loads of its first update, and set_load
-# changes nothing until the SPEF is read again. set_drive 0 leaves the SDC's BUFx4 driving cell in
-# place, as in the Liberty sessions, so the pins still see that driver without its 10 fF.
-set_load 0 [all_inputs]
-set_load 0 [all_outputs]
-set_drive 0 [all_inputs]
-read_spef $spef
-unset_timing_derate
-
-# ideal-edge means
-set ideal {}
-foreach clock $clocks {
-    dict set ideal $clock [mean_clock_arrival $clock]
 }
 
 # scan chain table

@@ -496,12 +496,17 @@ puts -nonewline $handle $text
 close $handle
 puts [format "%s: leakage %.3f mW, area %s um2" $lib [expr {$leakage * 1e3}] $die_area]
 
-# mean arrival under the model's conditions
+# mean arrival under the model's conditions, for the integration notes
 unset_timing_derate
+set ideal {}
 foreach clock [all_clocks] {
     set name [get_property $clock name]
-    puts [format "mean arrival of %s at %s with ideal port edges and no derate: %.1f ps" $name $corner [mean_clock_arrival $name]]
+    dict set ideal $name [mean_clock_arrival $name]
+    puts [format "mean arrival of %s at %s with ideal port edges and no derate: %.1f ps" $name $corner [dict get $ideal $name]]
 }
+set handle [open $results/6_views_ideal_$corner.tcl w]
+puts $handle $ideal
+close $handle
 
 if {$step ne "slow"} {
     exit
