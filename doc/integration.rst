@@ -10,13 +10,15 @@ ring and the scan ports are on the south edge. The ports, registers and behaviou
 are specified in the interface specification, and the floorplan, clocking and
 budgets are derived in the specification.
 
-Every figure here is from run r11, release 1.1: the frozen RTL (6b158c6) taken
-to GDS by ``make signoff`` at commit 5ddffa1 in a clean checkout, with the views
-that its ``make views`` wrote, read by ``make views-report`` (one corner per
-session) unless a figure names sign-off. The sign-off command passes on the
-release's database, with the release bars too. Our own utilization check misses
-(55.19% of the frozen outline against 56%), which changes nothing for the chip.
-The README lists what else is open.
+Every figure here is from run r13: the frozen RTL (6b158c6) taken to GDS by
+``make signoff``, with the views that its ``make views`` wrote, read by ``make
+views-report`` (one corner per session) unless a figure names sign-off. The
+sign-off command passes on r13's database. The release check has not been run
+on it yet. Our own utilization check misses (55.19% of the frozen outline
+against 56%), which changes nothing for the chip. The README lists what else is
+open. The Liberty models of releases 1.0 and 1.1 counted the SDC's input driver
+into every arc, which made hold at the block's inputs look up to 16 ps better
+than it is, so they must not be used.
 
 Views
 -----
@@ -66,8 +68,9 @@ the FF model takes the SS clock-to-output times. Each has setup and hold at ever
 input, clock to output at every output as a table over load (1.44 to 92.16 fF), the
 capacitance of every pin, the clock pins' earliest and latest path to a sink, the
 block's leakage, the die as its area, and ``VDD`` and ``VSS`` as supply pins on a
-voltage map. The models assume ideal edges at the pins and no load outside them,
-and they contain no derate, no uncertainty and no minimum clock to output. The
+voltage map. The models assume ideal edges at the pins, with no driver and no
+load outside them, and they contain no derate, no uncertainty and no minimum
+clock to output. The
 SRAMs inside have only a typical view, which sign-off derates by 10% at SS and FF.
 The models carry the typical view at both corners, but no port arc passes through
 an SRAM.
@@ -127,21 +130,21 @@ clocked ahead of their registers on purpose (see Clocking in the specification).
 figure (ps, capacitance in fF)                 ``clk``     ``clk``     ``ring_clk``  ``ring_clk``
                                                SS          FF          SS            FF
 =============================================  ==========  ==========  ============  ============
-pin capacitance                                2.42        2.88        10.61         10.91
-mean arrival, ``func``, SDC conditions         636.7       375.2       166.0         95.1
-mean arrival, ``shift``, SDC conditions        658.7       393.8       160.3         91.9
-mean arrival, ideal edge, no derate            614.1       365.3       144.8         85.5
-earliest and latest sink, ideal edge, rising   477 to 695  290 to 418  130 to 154    76 to 91
+pin capacitance                                2.42        2.88        11.16         11.47
+mean arrival, ``func``, SDC conditions         644.0       380.6       167.5         95.9
+mean arrival, ``shift``, SDC conditions        665.2       398.9       161.2         92.3
+mean arrival, ideal edge, no derate            613.8       366.7       123.6         78.0
+earliest and latest sink, ideal edge, rising   470 to 698  288 to 423  108 to 134    68 to 84
 =============================================  ==========  ==========  ============  ============
 
 The capacitances and the earliest and latest sink come from the Liberty models.
-The mean arrivals in SDC conditions are the ones that sign-off reports (636.7 ps
-at SS in ``func`` in r11) and that the SDC headers list. They take the SDC's
+The mean arrivals in SDC conditions are the ones that sign-off reports (644.0 ps
+at SS in ``func`` in r13) and that the SDC headers list. They take the SDC's
 ``BUFx4_ASAP7_75t_L`` driver and 10 fF load at the clock pin and lie midway
 between the early and the late derated arrival of each register. The ideal-edge
-means were measured under the models' conditions, with no load on the pins and
-no derate, so they are the ones to use with the models. The driver stays in
-them, and the difference, 22.6 ps at SS, is mostly the 10 fF load on it.
+means were measured in the sessions that wrote the models, with no driver and no
+load at the pins and no derate, so they are the ones to use with the models. The
+chip's own driver and wire to the pin come on top of them.
 
 ``ring_clk`` is asynchronous to ``clk``. Only the register ring's request and
 acknowledge handshake crosses between them, through two-flop synchronizers, with
@@ -158,8 +161,8 @@ at the pin. The flow counts each budget from the clock's arrival at the register
 nearest the mean, and once the derates apply OpenSTA takes the late arrival of that
 register for the ``-max`` delays and the early one for the ``-min`` delays. Each
 number adds that arrival to an input's budget or subtracts it from an output's,
-the late one at SS (678.5 ps for ``clk`` in ``func``) and the early one at FF
-(351.5 ps), and its comment gives the arithmetic. The SDCs therefore reproduce the
+the late one at SS (686.3 ps for ``clk`` in ``func``) and the early one at FF
+(356.6 ps), and its comment gives the arithmetic. The SDCs therefore reproduce the
 flow's port timing for setup at SS and for hold at FF. In r06 they gave the same
 worst slack as the flow's ``func.sdc`` and ``shift.sdc`` for every interface
 within 1.6 ps; that comparison was not repeated on later views. Sign-off also
@@ -187,15 +190,15 @@ interface           ports                        outside  left    used  used  ho
                                                  delay    inside  SS    FF    margin    margin    SS, FF
                                                                               SS        FF
 ==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
-DDC                 ``ddc_valid``, ``ddc_data``  400      570     238   106   138       54        225, 17
-bin return          ``fft_bin_*`` inputs         450      520     206   95    118       47        208, 10
-framer              ``frm_ready``                500      470     326   177   123       42        53, 6
-symbol strobe       ``sym_strobe``               550      420     196   84    139       51        117, 13
-core reset          ``rst_n``                    550      420     258   129   145       58        54, 21
-register ring       ``ring_rst_n``,              4000     5700    503   275   38        22        5140, 18
+DDC                 ``ddc_valid``, ``ddc_data``  400      570     305   135   139       62        150, 26
+bin return          ``fft_bin_*`` inputs         450      520     279   126   115       46        127, 11
+framer              ``frm_ready``                500      470     331   175   126       41        43, 6
+symbol strobe       ``sym_strobe``               550      420     186   76    118       45        123, 7
+core reset          ``rst_n``                    550      420     256   126   161       77        52, 41
+register ring       ``ring_rst_n``,              4000     5700    504   278   36        22        5134, 21
                     ``ring_in_*``
-scan, ``clk``       ``scan_in[14:0]``            550      420     276   134   109       57        35, 18
-scan, ``ring_clk``  ``scan_in[15]``              550      9150    193   91    149       64        8910, 59
+scan, ``clk``       ``scan_in[14:0]``            550      420     287   141   75        50        20, 19
+scan, ``ring_clk``  ``scan_in[15]``              550      9150    259   121   184       84        8839, 80
 ==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
 
 Outputs, in ps:
@@ -204,20 +207,20 @@ Outputs, in ps:
 interface           ports                    outside  left    used  used  SDC slack
                                              delay    inside  SS    FF    SS, FF
 ==================  =======================  =======  ======  ====  ====  ===========
-FFT samples         ``fft_out_*``            450      520     219   108   300, 58
-bin return          ``fft_bin_ready``        450      520     213   109   307, 87
-framer              ``frm_*`` outputs        500      470     184   104   287, 34
-register ring       ``ring_out_*``           4000     5700    227   116   5460, 71
-scan, ``clk``       ``scan_out[14:0]``       550      420     250   159   139, 68
-scan, ``ring_clk``  ``scan_out[15]``         550      9150    138   75    8965, 85
+FFT samples         ``fft_out_*``            450      520     217   107   301, 56
+bin return          ``fft_bin_ready``        450      520     211   108   308, 87
+framer              ``frm_*`` outputs        500      470     190   108   280, 37
+register ring       ``ring_out_*``           4000     5700    229   116   5457, 71
+scan, ``clk``       ``scan_out[14:0]``       550      420     276   186   136, 65
+scan, ``ring_clk``  ``scan_out[15]``         550      9150    137   73    8973, 77
 ==================  =======================  =======  ======  ====  ====  ===========
 
 In the models the framer's ``frm_ready`` uses the largest share of its inside
-time, 326 of 470 ps at SS, and it has the least hold slack at FF in the SDC
-timing, 6 ps. Sign-off's worst hold at FF inside the block is +3.2 ps in r11.
+time, 331 of 470 ps at SS, and it has the least hold slack at FF in the SDC
+timing, 6 ps. Sign-off's worst hold at FF inside the block is +3.7 ps in r13.
 The models show larger hold margins than the SDC timing because they have no
 derates. The slowest input is ``scan_en``, whose
-paths need 825 ps after the mean arrival at SS. The flow gives them five
+paths need 826 ps after the mean arrival at SS. The flow gives them five
 core cycles, and the stand-alone SDCs hold ``scan_en`` constant in each mode (see
 Scan).
 
@@ -309,7 +312,7 @@ Shift mode is ``scan_en`` at 1 with both clocks at up to 200 MHz, as
 The five-cycle rule holds for every change of ``scan_en``: no edge of ``clk`` or
 ``ring_clk`` may come within five core cycles (5 ns) after it, and ``scan_en`` must
 not change again in that time. The flow times ``scan_en`` paths as five core
-cycles long, and they need 825 ps at SS, more than one cycle. The stand-alone SDCs
+cycles long, and they need 826 ps at SS, more than one cycle. The stand-alone SDCs
 hold ``scan_en`` constant in each mode, so the chip's own SDC must carry that
 exception for the path from its scan controller, and the tester must keep the
 rule. Only the scan shift simulation checks it here.
@@ -324,18 +327,18 @@ apart, and each ``VDD`` strap lies 0.64 um east of a ``VSS`` strap, from x = 2.8
 
 The chip grid on M8 and M9 must drop vias onto every one of the 42 straps.
 Sign-off feeds each net over its M7 pins, and found a static drop of 0.66% on
-``VDD`` (4.6 mV of 0.7 V) and 0.63% on ``VSS`` at the sustained workload in r11,
+``VDD`` (4.6 mV of 0.7 V) and 0.64% on ``VSS`` at the sustained workload in r13,
 against a limit of 3% per rail. The drop of the chip grid down to the straps comes on top of
 that and is the chip's to budget.
 
-At the sustained workload the block draws 50.4 mW at TT (r11 sign-off, the
+At the sustained workload the block draws 50.1 mW at TT (r13 sign-off, the
 workload simulated on the final netlist with extracted parasitics, 100% of pins
 annotated), of which 13.0 mW are the six SRAMs, 9.8 mW the clock network and
 0.9 mW leakage. The SRAM share
 matches the gated estimate in the specification's power section, most of which
 is the 2 mW per SRAM that the specification adds. It rests on the SRAMs'
 typical-only view, so the total is an estimate. The leakage in the Liberty
-models is 1.82 mW at SS and 0.85 mW at FF, the SRAMs' share again from the
+models is 1.81 mW at SS and 0.85 mW at FF, the SRAMs' share again from the
 typical view.
 
 Keep-outs

@@ -600,7 +600,8 @@ and plain buffers then repair the few paths on which a delay cell would break
 setup (about 70 ps at SS). After the tree the setup repair removes no
 buffer, since removing one would undo a hold repair, and hold is repaired once
 more after it. On r11's placement this took the hold buffers of the tree and
-global routing from 8,082 to 4,476 (record r12).
+global routing from 8,082 to 4,476 (record r12), and r13 routed and signed off
+with them.
 
 Global routing keeps back part of each layer's capacity: 60% of M2, 50% of M3,
 30% of M4 and 20% of M5 to M7. With the platform's 25% on every layer, r07's

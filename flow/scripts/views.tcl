@@ -430,7 +430,8 @@ if {$step eq "arrival"} {
 
 # write_timing_model counts a port's driving cell into every arc, and set_drive 0 leaves the cell
 # in place, so the model sessions read the SDC with set_driving_cell as a no-op. With BUFx4 on the
-# clock port, r11's SS model came out 7 to 8 ps late on clock-to-output and setup.
+# clock port, r11's SS model came out up to 23 ps late on clock to output, and its setup and hold
+# arcs up to 18 ps off.
 rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
 

@@ -8,57 +8,59 @@ floating point one PRB at a time, held in per-stream reorder queues of two SRAMs
 each, and sent to the eCPRI framer in ascending PRB order. This build has three
 streams and six SRAMs.
 
-![Routed layout of run r11](runs/r11/routed.png)
+![Routed layout of run r13](runs/r13/routed.png)
 
-Release 1.1 is commit 5ddffa1, built by run r11: `make signoff RECORD=1` in a
-fresh clone of that commit with an empty build folder, from synthesis to GDS in
-4 h 58 min (record in `runs/r11_release_1_1.rst`). Its database passes the
-sign-off command with the release bars: **`signoff run --release` ended
-`SIGNOFF PASS uplink_dfe: 29 passed`**, and every figure equals r10's. The design
-is still not signed off in full, because one of our own scripts misses its
-target: utilization on the frozen outline is 55.19% against 56%. Every other
-script passes. The make's own sign-off step was killed by the machine's
-out-of-memory killer when the release check was started beside it, and was run
-again on the same build (see the record). The hand-off views of the release are
-built by `make views` from r11's database, and the integration notes give their
-figures.
+The latest sign-off run is r13: `make signoff RECORD=1` of the flow at commit
+12cc7a4, whose hold repair takes the kit's delay cells first, with the view
+scripts of commit 0869322 (record in `runs/r13_delay_cells_routed.rst`). r13
+started from a copy of r11's build folder, so synthesis to detailed placement,
+whose inputs are unchanged, were r11's, and the stages from the clock tree on
+ran anew. Its database passes the sign-off command: **`make signoff` ended
+`SIGNOFF PASS uplink_dfe: 28 passed`**. The design is still not signed off in
+full, because one of our own scripts misses its target: utilization on the
+frozen outline is 55.19% against 56%. Every other script passes. The hand-off
+views are built by `make views` from r13's database, and the integration notes
+give their figures. The release check (`signoff run --release`) has not been
+run on r13, so r13 is not a release.
 
-Release 1.0 (commit 04f68d7, run r08) ended `SIGNOFF OPEN`. Since release 1.1,
-hold repair takes the kit's delay cells first (r12, judged at global routing and
-not yet routed), so the flow at the head of `main` differs from the release's.
+The latest release is 1.1 (commit 5ddffa1, run r11), which passed sign-off with
+the release bars. Its Liberty models, and those of release 1.0 (commit 04f68d7,
+run r08, `SIGNOFF OPEN`), counted the SDC's input driver into every arc (up to
+23 ps of clock to output, hold arcs up to 16 ps short at SS), so their views
+must not be used.
 
 ## Targets and results
 
-Figures come from r11 (release 1.1, commit 5ddffa1) unless the row names another
-run; `runs/` holds the records and `runs/signoff.csv` the figures that the
+Figures come from r13 (flow of commit 12cc7a4, view scripts of commit 0869322)
+unless the row names another run; `runs/` holds the records and `runs/signoff.csv` the figures that the
 sign-off command recorded.
 The sign-off targets are the specification's, kept in
 `signoff/uplink_dfe.limits.toml`.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, every mode | +34.7 ps after extraction | r11 sign-off | met |
-| hold at SS, TT and FF | no negative slack | SS +10.0 ps, TT +16.0 ps, FF +3.2 ps | r11 sign-off | met |
-| clock port skew | port registers within 50 ps of the mean arrival | SS 36.8 ps, TT 34.2 ps, FF 32.1 ps, none of 454 over | r11 sign-off | met |
-| clock slew | at most 60 ps at every corner | 40.4 ps at TT | r11 sign-off | met |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | slew 295.6 ps at SS against 320 ps; capacitance and fanout within | r11 sign-off | met |
-| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6, RTL check 6 of 6 | r11 sign-off | met |
-| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 | r11 sign-off | met |
-| static IR drop | 3% per rail | 0.66% (the IR check passes, 2 of 2) | r11 sign-off | met |
-| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r11 gate simulation (18 of 18 runs) | met |
+| core clock, setup | 1.0 GHz at SS, every mode | +20.1 ps after extraction | r13 sign-off | met |
+| hold at SS, TT and FF | no negative slack | SS +11.1 ps, TT +15.0 ps, FF +3.7 ps | r13 sign-off | met |
+| clock port skew | port registers within 50 ps of the mean arrival | SS 33.0 ps, TT 33.1 ps, FF 33.8 ps, none of 454 over | r13 sign-off | met |
+| clock slew | at most 60 ps at every corner | 40.1 ps at TT | r13 sign-off | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | slew 274.7 ps at SS against 320 ps; capacitance and fanout within | r13 sign-off | met |
+| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6, RTL check 6 of 6 | r13 sign-off | met |
+| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 | r13 sign-off | met |
+| static IR drop | 3% per rail | 0.66% (the IR check passes, 2 of 2) | r13 sign-off | met |
+| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r13 gate simulation (18 of 18 runs) | met |
 | DDC input rate | one sample per stream every 4.07 cycles, never stalled | 4.069 cycles | bench `workload` | met |
 | PRB rate | one PRB every 130.7 cycles per stream | 38.65 cycles | bench `workload` | met |
 | size | `STREAMS` 3 to 5, nearest 50,000 cells | 3 streams; 88,701 cells after synthesis | r08 | chosen, frozen |
-| every cell serves the function | no cell with an unused output | 0 of 98,376 cells on the final netlist, 0 on the synthesized netlist | r11, own script | met |
-| utilization | 56% at floorplan | 55.19% with scan flops on the frozen outline | r11, own script | not met, out of reach (see below) |
+| every cell serves the function | no cell with an unused output | 0 of 94,793 cells on the final netlist, 0 on the synthesized netlist | r13, own script | met |
+| utilization | 56% at floorplan | 55.19% with scan flops on the frozen outline | r13, own script | not met, out of reach (see below) |
 | outline | rectangle, 1:1 to 1.4:1, fixed at RTL freeze | core 221.454 x 185.220 um, 1.196; die 225.774 x 189.540 um | r05, r08 | met, frozen |
-| SLVT share | at most 32% of cells | 6.40% of 98,767 cells | r11, own script | met |
-| fanout | at most 24 loads on any net, registers cloned | 24 at most | r11, own script | met |
-| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 67.1 ps, from `gain_` to `acc_` | r11, own script | met |
-| scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r11, own script | met |
-| four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | r11, own script (RTL) | met |
-| power | estimate at the workload | 50.4 mW at TT (typical SRAM view, an estimate) | r11 sign-off | recorded |
-| coverage, mutants | 90% of lines and branches; the mutant bars | 100% and 100%; mutants pass | r11 sign-off, CI | met |
+| SLVT share | at most 32% of cells | 6.67% of 95,184 cells | r13, own script | met |
+| fanout | at most 24 loads on any net, registers cloned | 24 at most | r13, own script | met |
+| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 76.4 ps, from `gain_` to `acc_` | r13, own script | met |
+| scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r13, own script | met |
+| four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | r13, own script (RTL) | met |
+| power | estimate at the workload | 50.1 mW at TT (typical SRAM view, an estimate) | r13 sign-off | recorded |
+| coverage, mutants | 90% of lines and branches; the mutant bars | 100% and 100%; mutants pass | r13 sign-off, CI | met |
 
 The latency target is held on the netlist by the gate-level simulation, in which
 every bench run checks the constant latency. Flat timing across a hierarchy does
@@ -69,8 +71,8 @@ not apply, because the block is flat.
 Closed:
 
 - The specification (`doc/specification.rst`), the port and register contract
-  (`doc/interface.rst`), the integration notes (`doc/integration.rst`, from the
-  release's views) and the design review (`doc/design_review.rst`, R1 to R15).
+  (`doc/interface.rst`), the integration notes (`doc/integration.rst`, from
+  r13's views) and the design review (`doc/design_review.rst`, R1 to R15).
 - The bit-exact reference model (`model/dfe_model_pkg.sv`) and two protocol
   models of the register-ring crossing and the reorder queue (`model/murphi/`,
   `make model`).
@@ -92,14 +94,21 @@ Closed:
 - Hold at SS, TT and FF, port skew at every corner and slew at SS, by the ECO
   stage on the routed database (threshold-flavour swaps against extracted SS, TT
   and FF timing, no cell moved and no wire changed), which fill, GDS and the
-  views read: sign-off passes all three in r09, r10 and r11.
+  views read: sign-off passes all three in r09, r10, r11 and r13.
 - `SIGNOFF PASS` for `uplink_dfe` from `make signoff` with an empty build: r11
   at commit 5ddffa1 in a clean checkout, with the release bars too, r10 at
-  commit 78b284d, and before them on r08's route with the ECO (r09).
+  commit 78b284d, and before them on r08's route with the ECO (r09). r13, from
+  r11's placement with the delay-cell hold repair, passes too.
+- Hold buffers: 4,476 in r13 (4,234 at the tree, 242 at global routing, nearly
+  all of them the kit's `HB4xp67` delay cell), 33% of r06's 13,735 against the
+  aim of less than half, and 45% fewer than r11's 8,082.
 - The hand-off views (`make views`) with their checks and bad inputs, and the
   report of their figures (`make views-report`).
 - Releases 1.0 (r08) and 1.1 (r11), each from a clean checkout with `make
-  signoff`, and the integration notes renewed from release 1.1's views.
+  signoff`, and the integration notes renewed from r13's views.
+- The Liberty models are written without the SDC's driving cells, and the
+  integration notes' ideal-edge clock arrivals are measured in the same sessions
+  (commits 0dc7e75 and 0869322).
 
 Open:
 
@@ -110,19 +119,14 @@ Open:
   leaves them. Reaching 56% again would take a smaller outline, which the
   specification's die goals forbid, or cells added to reach a size, which it
   rules out, so the miss is out of reach and stays listed with its figure.
-- Detailed routing takes about three hours and 36 GB (10,637 s and 35.6 GB in
-  r10, 11,658 s and 36.3 GB in r11 beside other work), against the two hours
-  aimed at; pin access takes 14 minutes and the first two passes two hours.
-  At 36 GB it leaves no room for a sign-off run beside it on this 47 GB machine
-  (r10's first route was ended by the out-of-memory killer that way), and two
-  sign-off runs side by side do not fit either (r11's).
-- Hold buffers: 7,593 at the tree and 489 at global routing in r10 and r11 (r08 9,064
-  and 656), with 10 of them on SRAM inputs, against the aim of less than half of
-  r06's 13,735; the data and scan inputs need most of them. Since then hold
-  repair takes the kit's delay cells first (`runs/r12_hold_delay_cells.rst`):
-  on r11's placement that gave 4,476 hold buffers through global routing against
-  8,082, with setup and hold met on estimated wires. No run with it has been
-  routed or signed off yet, so the figures in the table do not include it.
+- Detailed routing takes close to three hours and 36 GB (10,355 s and 35.6 GB
+  in r13, 10,637 s in r10, 11,658 s in r11 beside other work), against the two
+  hours aimed at; pin access takes 9 minutes and the first two passes 1 h 48
+  min. The 3,600 cells fewer of the delay-cell hold repair left the router's
+  violations and times nearly as they were. At 36 GB it leaves no room for a
+  sign-off run beside it on this 47 GB machine (r10's first route was ended by
+  the out-of-memory killer that way), and two sign-off runs side by side do not
+  fit either (r11's).
 
 Known weaknesses:
 
@@ -134,8 +138,18 @@ Known weaknesses:
   tolerance; the failing, stricter one is the one listed.
 - The ECO judges its work against the flow's SDC with sign-off's `scan_in` input
   delay, and its hold figure at FF was 2.1 ps above sign-off's in r09 (+3.0
-  against +0.9 ps) and 1.8 ps above in r10 (+5.0 against +3.2 ps), with 5 ps of
-  margin.
+  against +0.9 ps), 1.8 ps above in r10 (+5.0 against +3.2 ps) and 1.3 ps
+  above in r13 (+5.0 against +3.7 ps), with 5 ps of margin.
+- Hold inside the block at FF is only +3.7 ps (r13). A flat timing run of the
+  chip drives the clock pin from the chip's tree rather than the SDC's
+  `BUFx4_ASAP7_75t_L`, which can move the block's internal arrivals; no such
+  run was made here.
+- r13 reused r11's synthesis to detailed placement from a copied build folder,
+  whose stamps had to be rewritten by hand to the new clone's path (their
+  hashes unchanged), so it was not rebuilt from an empty build, unlike r10 and
+  r11. The flow of those stages is the same as r11's, which r10 and r11 showed
+  to repeat exactly. The next release needs `make signoff` of the head of
+  `main` from an empty build and `signoff run --release` on its database.
 - The flow's SDC leaves `scan_en` free and gives its paths five core cycles. The
   scan shift simulation asserts that `scan_en` holds for five cycles around each
   change; nothing else holds the tester to it.
@@ -161,10 +175,10 @@ beside the flow through global placement, register cloning and scan stitching,
 then the floorplan check (utilization, outline, keep-outs, pin sides, clock
 entry, SRAM orientation, routing layers, scan flops and chains) with its bad inputs,
 `signoff run --early` on the stitched database, a fourth bad input for the clock
-entry, and the unused-cell check on the synthesized netlist. It took 32
-minutes on this machine at commit a52ddd4, with 8 flow threads, while r11's
-detailed route shared the machine (CI ran in a 9 GB memory cgroup so that it
-could not starve the router).
+entry, and the unused-cell check on the synthesized netlist. It took 30
+minutes on this machine at commit 0869322, with 8 flow threads, while r13's
+global and detailed routing shared the machine (CI ran in a 9 GB memory cgroup
+so that it could not starve the router).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`
 (timing at placement in `build/flow/reports/3_place_timing.rpt`), `make cts`,
@@ -186,7 +200,10 @@ the only count at which its results repeat. `build/` may be a link to a cache
 folder. `make signoff` from an empty build took 4 h 58 min to GDS in r11 (stage
 times added, some stages beside other work), of which 3 h 14 min in detailed
 routing on 8 threads with a 36 GB peak, then about 29 minutes of sign-off beside
-the views and 10 minutes of our own scripts.
+the views and 10 minutes of our own scripts. With the delay-cell hold repair,
+r13 took 4 h 02 min from the clock tree to GDS, 2 h 53 min of it in detailed
+routing, and 24 minutes of sign-off; with r11's 27 minutes of synthesis to
+detailed placement, an empty build would take about 4 h 29 min to GDS.
 
 Tools this project needs, all installed on the build machine:
 
