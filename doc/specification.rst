@@ -617,10 +617,13 @@ makes faster the drivers of pins beyond 90% of the 320 ps slew limit; it moves a
 port register that is more than 35 ps from the port registers' mean arrival at SS
 by the nearest clock cell ahead of it whose other port registers lie on the same
 side of the mean (slower for an early register, faster for a late one); and on
-each path with less than 5 ps of hold it makes slower the data cell with the
+each path with less than 10 ps of hold it makes slower the data cell with the
 most setup slack, if that slack is at least 20 ps and its edge stays within 90%
-of the slew limit. The 5 ps cover twice the 2.1 ps by which sign-off found FF
-hold below the ECO's own figure in r09. Fill, GDS and the views read its
+of the slew limit. The 10 ps cover the 2.1 ps by which sign-off found FF hold
+below the ECO's own figure in r09, and the 4 to 6 ps by which hold inside a
+block has read worse in a chip's flat timing than in the block alone. On r13's
+route, 10 ps in place of 5 took sign-off's FF hold from +3.7 to +5.5 ps (r15);
+the paths left under 10 ps have no data cell with 20 ps of setup slack. Fill, GDS and the views read its
 database.
 
 The extraction runs in a session of its own, because OpenRCX rewrites the wires

@@ -30,9 +30,11 @@ proc setting {name default} {
 }
 set slew_share [setting ECO_SLEW_SHARE 0.9]
 set port_skew_ps [setting ECO_PORT_SKEW_PS 35]
-# r09's ECO left FF hold at +3.0 ps by its own timing and sign-off found +0.9 ps, so the margin
-# covers that difference twice.
-set hold_margin_ps [setting ECO_HOLD_MARGIN_PS 5]
+# The ECO's FF hold has come out up to 2.1 ps above sign-off's (r09: +3.0 against +0.9 ps), and
+# hold inside a block has read 4 to 6 ps worse in a chip's flat timing than in the block alone, so
+# the margin covers both: 2.1 plus 6 ps, rounded up. On r13's route a margin of 10 ps took sign-off's
+# FF hold from +3.7 to +5.5 ps (r15); the paths left under it have no cell with setup slack to spare.
+set hold_margin_ps [setting ECO_HOLD_MARGIN_PS 10]
 set setup_guard_ps [setting ECO_SETUP_GUARD_PS 20]
 set hold_rounds [setting ECO_HOLD_ROUNDS 12]
 
