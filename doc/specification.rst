@@ -618,8 +618,9 @@ port register that is more than 35 ps from the port registers' mean arrival at S
 by the nearest clock cell ahead of it whose other port registers lie on the same
 side of the mean (slower for an early register, faster for a late one); and on
 each path with less than 10 ps of hold it makes slower the data cell with the
-most setup slack, if that slack is at least 20 ps and its edge stays within 90%
-of the slew limit. The 10 ps cover the 2.1 ps by which sign-off found FF hold
+most setup slack, if that slack is at least 20 ps and its edge is within 90% of
+the slew limit before the swap (the edge after it is not read: in r15 one swap
+took a pin at SS to 302.9 ps, within the 320 ps limit). The 10 ps cover the 2.1 ps by which sign-off found FF hold
 below the ECO's own figure in r09, and the 4 to 6 ps by which hold inside a
 block has read worse in a chip's flat timing than in the block alone. On r13's
 route, 10 ps in place of 5 took sign-off's FF hold from +3.7 to +5.5 ps (r15);

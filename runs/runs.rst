@@ -25,4 +25,5 @@ r10    78b284d                     ECO, sign-off    +34.7   0         +3.2    0 
 r11    5ddffa1                     ECO, sign-off    +34.7   0         +3.2    0         0      15,587    r11_release_1_1.rst
 r12    5ddffa1 + delay cells       global route     +4.9    0         +13.8   0         \-     \-        r12_hold_delay_cells.rst
 r13    12cc7a4                     ECO, sign-off    +20.1   0         +3.7    0         0      15,455    r13_delay_cells_routed.rst
+r15    0f297b2, r13's route        ECO, sign-off    +20.2   0         +5.5    0         0      15,455    r15_eco_hold_margin.rst
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================
