@@ -10,15 +10,15 @@ ring and the scan ports are on the south edge. The ports, registers and behaviou
 are specified in the interface specification, and the floorplan, clocking and
 budgets are derived in the specification.
 
-Every figure here is from run r13: the frozen RTL (6b158c6) taken to GDS by
-``make signoff``, with the views that its ``make views`` wrote, read by ``make
-views-report`` (one corner per session) unless a figure names sign-off. The
-sign-off command passes on r13's database. The release check has not been run
-on it yet. Our own utilization check misses (55.19% of the frozen outline
-against 56%), which changes nothing for the chip. The README lists what else is
-open. The Liberty models of releases 1.0 and 1.1 counted the SDC's input driver
-into every arc, which made hold at the block's inputs look up to 16 ps better
-than it is, so they must not be used.
+Every figure here is from run r14, release 1.2 (commit 0f297b2): the frozen RTL
+(6b158c6) taken to GDS by ``make signoff`` from an empty build, with the views
+that its ``make views`` wrote, read by ``make views-report`` (one corner per
+session) unless a figure names sign-off. The sign-off command passes on r14's
+database, with the release bars. Our own utilization check misses (55.19% of the
+frozen outline against 56%), which changes nothing for the chip. The README
+lists what else is open. The Liberty models of releases 1.0 and 1.1 counted the
+SDC's input driver into every arc, which made hold at the block's inputs look up
+to 16 ps better than it is, so they must not be used.
 
 Views
 -----
@@ -139,7 +139,7 @@ earliest and latest sink, ideal edge, rising   470 to 698  288 to 423  108 to 13
 
 The capacitances and the earliest and latest sink come from the Liberty models.
 The mean arrivals in SDC conditions are the ones that sign-off reports (644.0 ps
-at SS in ``func`` in r13) and that the SDC headers list. They take the SDC's
+at SS in ``func`` in r14) and that the SDC headers list. They take the SDC's
 ``BUFx4_ASAP7_75t_L`` driver and 10 fF load at the clock pin and lie midway
 between the early and the late derated arrival of each register. The ideal-edge
 means were measured in the sessions that wrote the models, with no driver and no
@@ -161,8 +161,8 @@ at the pin. The flow counts each budget from the clock's arrival at the register
 nearest the mean, and once the derates apply OpenSTA takes the late arrival of that
 register for the ``-max`` delays and the early one for the ``-min`` delays. Each
 number adds that arrival to an input's budget or subtracts it from an output's,
-the late one at SS (686.3 ps for ``clk`` in ``func``) and the early one at FF
-(356.6 ps), and its comment gives the arithmetic. The SDCs therefore reproduce the
+the late one at SS (686.1 ps for ``clk`` in ``func``) and the early one at FF
+(356.5 ps), and its comment gives the arithmetic. The SDCs therefore reproduce the
 flow's port timing for setup at SS and for hold at FF. In r06 they gave the same
 worst slack as the flow's ``func.sdc`` and ``shift.sdc`` for every interface
 within 1.6 ps; that comparison was not repeated on later views. Sign-off also
@@ -191,9 +191,9 @@ interface           ports                        outside  left    used  used  ho
                                                                               SS        FF
 ==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
 DDC                 ``ddc_valid``, ``ddc_data``  400      570     305   135   139       62        150, 26
-bin return          ``fft_bin_*`` inputs         450      520     279   126   115       46        127, 11
+bin return          ``fft_bin_*`` inputs         450      520     279   126   115       46        127, 10
 framer              ``frm_ready``                500      470     331   175   126       41        43, 6
-symbol strobe       ``sym_strobe``               550      420     186   76    118       45        123, 7
+symbol strobe       ``sym_strobe``               550      420     202   81    131       49        105, 12
 core reset          ``rst_n``                    550      420     256   126   161       77        52, 41
 register ring       ``ring_rst_n``,              4000     5700    504   278   36        22        5134, 21
                     ``ring_in_*``
@@ -217,7 +217,9 @@ scan, ``ring_clk``  ``scan_out[15]``         550      9150    137   73    8973, 
 
 In the models the framer's ``frm_ready`` uses the largest share of its inside
 time, 331 of 470 ps at SS, and it has the least hold slack at FF in the SDC
-timing, 6 ps. Sign-off's worst hold at FF inside the block is +3.7 ps in r13.
+timing, 6 ps. Sign-off's worst hold at FF is +5.5 ps in r14, on the path
+from ``frm_ready`` to the framer's skid register; between registers it is
++7.1 ps (bare OpenSTA on r15's views, whose database r14 repeats).
 The models show larger hold margins than the SDC timing because they have no
 derates. The slowest input is ``scan_en``, whose
 paths need 826 ps after the mean arrival at SS. The flow gives them five
@@ -327,11 +329,11 @@ apart, and each ``VDD`` strap lies 0.64 um east of a ``VSS`` strap, from x = 2.8
 
 The chip grid on M8 and M9 must drop vias onto every one of the 42 straps.
 Sign-off feeds each net over its M7 pins, and found a static drop of 0.66% on
-``VDD`` (4.6 mV of 0.7 V) and 0.64% on ``VSS`` at the sustained workload in r13,
+``VDD`` (4.6 mV of 0.7 V) and 0.64% on ``VSS`` at the sustained workload in r14,
 against a limit of 3% per rail. The drop of the chip grid down to the straps comes on top of
 that and is the chip's to budget.
 
-At the sustained workload the block draws 50.1 mW at TT (r13 sign-off, the
+At the sustained workload the block draws 50.1 mW at TT (r14 sign-off, the
 workload simulated on the final netlist with extracted parasitics, 100% of pins
 annotated), of which 13.0 mW are the six SRAMs, 9.8 mW the clock network and
 0.9 mW leakage. The SRAM share

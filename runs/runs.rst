@@ -4,9 +4,9 @@ Runs
 One row per run that reached a stage. Slack is at the SS corner in ps, area in
 um2 (cells without macros, at synthesis where the run gives no other figure),
 overflow in global-route edges, DRC the router's count after detailed routing.
-For r04, r06 to r11 and r13 the slack and area are sign-off's (extracted parasitics;
-hold is the worst of the SS, TT and FF corners, at SS for r04 and at FF for r06
-to r11 and r13; r12's are the global-route stage's estimates). r01 ran at four streams,
+For r04, r06 to r11 and r13 to r15 the slack and area are sign-off's (extracted
+parasitics; hold is the worst of the SS, TT and FF corners, at SS for r04 and at
+FF for r06 to r11 and r13 to r15; r12's are the global-route stage's estimates). r01 ran at four streams,
 every later run at three.
 
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================
@@ -25,5 +25,6 @@ r10    78b284d                     ECO, sign-off    +34.7   0         +3.2    0 
 r11    5ddffa1                     ECO, sign-off    +34.7   0         +3.2    0         0      15,587    r11_release_1_1.rst
 r12    5ddffa1 + delay cells       global route     +4.9    0         +13.8   0         \-     \-        r12_hold_delay_cells.rst
 r13    12cc7a4                     ECO, sign-off    +20.1   0         +3.7    0         0      15,455    r13_delay_cells_routed.rst
+r14    0f297b2                     ECO, sign-off    +20.2   0         +5.5    0         0      15,455    r14_release_1_2.rst
 r15    0f297b2, r13's route        ECO, sign-off    +20.2   0         +5.5    0         0      15,455    r15_eco_hold_margin.rst
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================

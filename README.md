@@ -8,59 +8,59 @@ floating point one PRB at a time, held in per-stream reorder queues of two SRAMs
 each, and sent to the eCPRI framer in ascending PRB order. This build has three
 streams and six SRAMs.
 
-![Routed layout of run r13](runs/r13/routed.png)
+![Routed layout of run r14](runs/r14/routed.png)
 
-The latest sign-off run is r13: `make signoff RECORD=1` of the flow at commit
-12cc7a4, whose hold repair takes the kit's delay cells first, with the view
-scripts of commit 0869322 (record in `runs/r13_delay_cells_routed.rst`). r13
-started from a copy of r11's build folder, so synthesis to detailed placement,
-whose inputs are unchanged, were r11's, and the stages from the clock tree on
-ran anew. Its database passes the sign-off command: **`make signoff` ended
-`SIGNOFF PASS uplink_dfe: 28 passed`**. The design is still not signed off in
+The latest release is 1.2, at commit 0f297b2 (run r14, record in
+`runs/r14_release_1_2.rst`): `make signoff RECORD=1` in a clean clone with an
+empty build folder ended **`SIGNOFF PASS uplink_dfe: 28 passed`** (the record
+check not applicable while it writes the figures), and `signoff run --release`
+on the same database ended `SIGNOFF PASS uplink_dfe: 29 passed`. The run was
+started at commit f040172 and moved to 0f297b2 by a fast-forward while it built
+the clock tree, hours before its ECO stage; 0f297b2 changes only the ECO's hold
+margin among the files that the flow reads, and every stamp holds 0f297b2's
+hashes (the record gives the times). The design is still not signed off in
 full, because one of our own scripts misses its target: utilization on the
 frozen outline is 55.19% against 56%. Every other script passes. The hand-off
-views are built by `make views` from r13's database, and the integration notes
-give their figures. The release check (`signoff run --release`) has not been
-run on r13, so r13 is not a release.
+views are built by `make views` from r14's database, and the integration notes
+give their figures.
 
-The latest release is 1.1 (commit 5ddffa1, run r11), which passed sign-off with
-the release bars. Its Liberty models, and those of release 1.0 (commit 04f68d7,
-run r08, `SIGNOFF OPEN`), counted the SDC's input driver into every arc (up to
-23 ps of clock to output, hold arcs up to 16 ps short at SS), so their views
-must not be used.
+Releases 1.0 (commit 04f68d7, run r08, `SIGNOFF OPEN`) and 1.1 (commit 5ddffa1,
+run r11) must not be used: their Liberty models counted the SDC's input driver
+into every arc (up to 23 ps of clock to output, hold arcs up to 16 ps short at
+SS).
 
 ## Targets and results
 
-Figures come from r13 (flow of commit 12cc7a4, view scripts of commit 0869322)
-unless the row names another run; `runs/` holds the records and `runs/signoff.csv` the figures that the
+Figures come from r14 (release 1.2, commit 0f297b2) unless the row names
+another run; `runs/` holds the records and `runs/signoff.csv` the figures that the
 sign-off command recorded.
 The sign-off targets are the specification's, kept in
 `signoff/uplink_dfe.limits.toml`.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, every mode | +20.1 ps after extraction | r13 sign-off | met |
-| hold at SS, TT and FF | no negative slack | SS +11.1 ps, TT +15.0 ps, FF +3.7 ps | r13 sign-off | met |
-| clock port skew | port registers within 50 ps of the mean arrival | SS 33.0 ps, TT 33.1 ps, FF 33.8 ps, none of 454 over | r13 sign-off | met |
-| clock slew | at most 60 ps at every corner | 40.1 ps at TT | r13 sign-off | met |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | slew 274.7 ps at SS against 320 ps; capacitance and fanout within | r13 sign-off | met |
-| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6, RTL check 6 of 6 | r13 sign-off | met |
-| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 | r13 sign-off | met |
-| static IR drop | 3% per rail | 0.66% (the IR check passes, 2 of 2) | r13 sign-off | met |
-| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r13 gate simulation (18 of 18 runs) | met |
+| core clock, setup | 1.0 GHz at SS, every mode | +20.2 ps after extraction | r14 sign-off | met |
+| hold at SS, TT and FF | no negative slack | SS +11.1 ps, TT +16.3 ps, FF +5.5 ps (+7.1 ps between registers) | r14 sign-off; between registers r15's STA | met |
+| clock port skew | port registers within 50 ps of the mean arrival | SS 33.0 ps, TT 33.1 ps, FF 33.8 ps, none of 454 over | r14 sign-off | met |
+| clock slew | at most 60 ps at every corner | 40.1 ps at TT | r14 sign-off | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | slew 302.9 ps at SS against 320 ps; capacitance and fanout within | r14 sign-off | met |
+| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6, RTL check 6 of 6 | r14 sign-off | met |
+| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 | r14 sign-off | met |
+| static IR drop | 3% per rail | 0.66% (the IR check passes, 2 of 2) | r14 sign-off | met |
+| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r14 gate simulation (18 of 18 runs) | met |
 | DDC input rate | one sample per stream every 4.07 cycles, never stalled | 4.069 cycles | bench `workload` | met |
 | PRB rate | one PRB every 130.7 cycles per stream | 38.65 cycles | bench `workload` | met |
 | size | `STREAMS` 3 to 5, nearest 50,000 cells | 3 streams; 88,701 cells after synthesis | r08 | chosen, frozen |
-| every cell serves the function | no cell with an unused output | 0 of 94,793 cells on the final netlist, 0 on the synthesized netlist | r13, own script | met |
-| utilization | 56% at floorplan | 55.19% with scan flops on the frozen outline | r13, own script | not met, out of reach (see below) |
+| every cell serves the function | no cell with an unused output | 0 of 94,793 cells on the final netlist, 0 on the synthesized netlist | r14, own script | met |
+| utilization | 56% at floorplan | 55.19% with scan flops on the frozen outline | r14, own script | not met, out of reach (see below) |
 | outline | rectangle, 1:1 to 1.4:1, fixed at RTL freeze | core 221.454 x 185.220 um, 1.196; die 225.774 x 189.540 um | r05, r08 | met, frozen |
-| SLVT share | at most 32% of cells | 6.67% of 95,184 cells | r13, own script | met |
-| fanout | at most 24 loads on any net, registers cloned | 24 at most | r13, own script | met |
-| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 76.4 ps, from `gain_` to `acc_` | r13, own script | met |
-| scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r13, own script | met |
-| four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | r13, own script (RTL) | met |
-| power | estimate at the workload | 50.1 mW at TT (typical SRAM view, an estimate) | r13 sign-off | recorded |
-| coverage, mutants | 90% of lines and branches; the mutant bars | 100% and 100%; mutants pass | r13 sign-off, CI | met |
+| SLVT share | at most 32% of cells | 6.67% of 95,184 cells | r14, own script | met |
+| fanout | at most 24 loads on any net, registers cloned | 24 at most | r14, own script | met |
+| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 76.4 ps, from `gain_` to `acc_` | r14, own script | met |
+| scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r14, own script | met |
+| four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | r14, own script (RTL) | met |
+| power | estimate at the workload | 50.1 mW at TT (typical SRAM view, an estimate) | r14 sign-off | recorded |
+| coverage, mutants | 90% of lines and branches; the mutant bars | 100% and 100%; mutants pass | r14 sign-off, CI | met |
 
 The latency target is held on the netlist by the gate-level simulation, in which
 every bench run checks the constant latency. Flat timing across a hierarchy does
@@ -72,7 +72,7 @@ Closed:
 
 - The specification (`doc/specification.rst`), the port and register contract
   (`doc/interface.rst`), the integration notes (`doc/integration.rst`, from
-  r13's views) and the design review (`doc/design_review.rst`, R1 to R15).
+  r14's views) and the design review (`doc/design_review.rst`, R1 to R15).
 - The bit-exact reference model (`model/dfe_model_pkg.sv`) and two protocol
   models of the register-ring crossing and the reorder queue (`model/murphi/`,
   `make model`).
@@ -94,18 +94,22 @@ Closed:
 - Hold at SS, TT and FF, port skew at every corner and slew at SS, by the ECO
   stage on the routed database (threshold-flavour swaps against extracted SS, TT
   and FF timing, no cell moved and no wire changed), which fill, GDS and the
-  views read: sign-off passes all three in r09, r10, r11 and r13.
-- `SIGNOFF PASS` for `uplink_dfe` from `make signoff` with an empty build: r11
-  at commit 5ddffa1 in a clean checkout, with the release bars too, r10 at
-  commit 78b284d, and before them on r08's route with the ECO (r09). r13, from
-  r11's placement with the delay-cell hold repair, passes too.
-- Hold buffers: 4,476 in r13 (4,234 at the tree, 242 at global routing, nearly
+  views read: sign-off passes all three in r09, r10, r11, r13, r14 and r15.
+  Since 0f297b2 the ECO keeps 10 ps of hold rather than 5, for the margin that
+  a chip's flat timing takes from hold inside a block: FF hold +5.5 ps at
+  sign-off, +7.1 ps between registers (r15, repeated by r14), against +3.7 ps
+  in r13.
+- `SIGNOFF PASS` for `uplink_dfe` from `make signoff` with an empty build: r14
+  at commit 0f297b2 and r11 at commit 5ddffa1, each in a clean checkout and with
+  the release bars too, r10 at commit 78b284d, and before them on r08's route
+  with the ECO (r09). r13 and r15, from copied build folders, pass too.
+- Hold buffers: 4,476 in r13 and r14 (4,234 at the tree, 242 at global routing, nearly
   all of them the kit's `HB4xp67` delay cell), 33% of r06's 13,735 against the
   aim of less than half, and 45% fewer than r11's 8,082.
 - The hand-off views (`make views`) with their checks and bad inputs, and the
   report of their figures (`make views-report`).
-- Releases 1.0 (r08) and 1.1 (r11), each from a clean checkout with `make
-  signoff`, and the integration notes renewed from r13's views.
+- Releases 1.0 (r08), 1.1 (r11) and 1.2 (r14), each from a clean checkout with
+  `make signoff`, and the integration notes renewed from r14's views.
 - The Liberty models are written without the SDC's driving cells, and the
   integration notes' ideal-edge clock arrivals are measured in the same sessions
   (commits 0dc7e75 and 0869322).
@@ -119,11 +123,15 @@ Open:
   leaves them. Reaching 56% again would take a smaller outline, which the
   specification's die goals forbid, or cells added to reach a size, which it
   rules out, so the miss is out of reach and stays listed with its figure.
-- Detailed routing takes close to three hours and 36 GB (10,355 s and 35.6 GB
-  in r13, 10,637 s in r10, 11,658 s in r11 beside other work), against the two
-  hours aimed at; pin access takes 9 minutes and the first two passes 1 h 48
-  min. The 3,600 cells fewer of the delay-cell hold repair left the router's
-  violations and times nearly as they were. At 36 GB it leaves no room for a
+- Detailed routing takes 2 h 40 min and 35.5 GB alone on the machine (9,619 s
+  in r14; 10,355 s in r13, 10,637 s in r10, 11,658 s in r11 beside other work),
+  against the two hours aimed at; pin access takes 9 minutes and the first two
+  passes 1 h 43 min. The 3,600 cells fewer of the delay-cell hold repair left the
+  router's violations as they were. Its later passes' violations are end-of-line
+  and re-check markers between signal nets, two thirds on M2, spread over the
+  logic rather than gathered at the SRAM pins or the hold buffers (r13's
+  reports, in r14's record). Two attempts were made (the layer adjustments and
+  lower density of r08, the fewer cells of r13); no third was run. At 36 GB it leaves no room for a
   sign-off run beside it on this 47 GB machine (r10's first route was ended by
   the out-of-memory killer that way), and two sign-off runs side by side do not
   fit either (r11's).
@@ -139,17 +147,21 @@ Known weaknesses:
 - The ECO judges its work against the flow's SDC with sign-off's `scan_in` input
   delay, and its hold figure at FF was 2.1 ps above sign-off's in r09 (+3.0
   against +0.9 ps), 1.8 ps above in r10 (+5.0 against +3.2 ps) and 1.3 ps
-  above in r13 (+5.0 against +3.7 ps), with 5 ps of margin.
-- Hold inside the block at FF is only +3.7 ps (r13). A flat timing run of the
-  chip drives the clock pin from the chip's tree rather than the SDC's
-  `BUFx4_ASAP7_75t_L`, which can move the block's internal arrivals; no such
-  run was made here.
-- r13 reused r11's synthesis to detailed placement from a copied build folder,
-  whose stamps had to be rewritten by hand to the new clone's path (their
-  hashes unchanged), so it was not rebuilt from an empty build, unlike r10 and
-  r11. The flow of those stages is the same as r11's, which r10 and r11 showed
-  to repeat exactly. The next release needs `make signoff` of the head of
-  `main` from an empty build and `signoff run --release` on its database.
+  above in r13 (+5.0 against +3.7 ps), with 5 ps of margin; with 10 ps it was
+  0.2 ps below in r14 and r15 (+5.3 against +5.5 ps). Eleven FF paths stay
+  under the 10 ps, since no data cell on them has setup slack to spare.
+- The ECO's slew guard reads a cell's edge before its swap, not after: in r14
+  one hold swap took a pin to 302.9 ps at SS, within the 320 ps limit but over
+  the 288 ps that the guard means to keep.
+- Hold inside the block at FF is +7.1 ps between registers and +5.5 ps from
+  `frm_ready` (r14, r15). A chip's flat timing has read hold inside blocks 4 to
+  6 ps worse than the block alone. A stronger clock driver (`BUFx16f` in place
+  of the SDC's `BUFx4`) left hold between registers unchanged in bare OpenSTA
+  (r15), but no flat timing run of a chip, with its derates and wires, was made
+  here.
+- Release 1.2's run (r14) was started at commit f040172 and moved to 0f297b2
+  while it built the tree; only the ECO's script differs among the files that
+  the flow reads, and the ECO started three hours later (times in the record).
 - The flow's SDC leaves `scan_en` free and gives its paths five core cycles. The
   scan shift simulation asserts that `scan_en` holds for five cycles around each
   change; nothing else holds the tester to it.
@@ -175,10 +187,10 @@ beside the flow through global placement, register cloning and scan stitching,
 then the floorplan check (utilization, outline, keep-outs, pin sides, clock
 entry, SRAM orientation, routing layers, scan flops and chains) with its bad inputs,
 `signoff run --early` on the stitched database, a fourth bad input for the clock
-entry, and the unused-cell check on the synthesized netlist. It took 30
-minutes on this machine at commit 0869322, with 8 flow threads, while r13's
-global and detailed routing shared the machine (CI ran in a 9 GB memory cgroup
-so that it could not starve the router).
+entry, and the unused-cell check on the synthesized netlist. It took 27
+minutes on this machine at commit 0f297b2, with 8 flow threads, while r14's
+tree and global routing shared the machine (CI ran in a 9 GB memory cgroup so
+that it could not starve the flow).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`
 (timing at placement in `build/flow/reports/3_place_timing.rpt`), `make cts`,
@@ -197,13 +209,11 @@ models, outside CI, about 9 minutes). `make own-checks-bad` and
 `make scan-shift-broken` run our own scripts on their bad inputs. Every stage
 reruns when the content of its inputs changes, and every stage runs on 8 threads,
 the only count at which its results repeat. `build/` may be a link to a cache
-folder. `make signoff` from an empty build took 4 h 58 min to GDS in r11 (stage
-times added, some stages beside other work), of which 3 h 14 min in detailed
-routing on 8 threads with a 36 GB peak, then about 29 minutes of sign-off beside
-the views and 10 minutes of our own scripts. With the delay-cell hold repair,
-r13 took 4 h 02 min from the clock tree to GDS, 2 h 53 min of it in detailed
-routing, and 24 minutes of sign-off; with r11's 27 minutes of synthesis to
-detailed placement, an empty build would take about 4 h 29 min to GDS.
+folder. `make signoff` from an empty build took 4 h 17 min to GDS in r14 (stage
+times added), of which 2 h 40 min in detailed routing on 8 threads with a 36 GB
+peak, then 27 minutes of sign-off beside the views and 11 minutes
+of our own scripts (4 h 56 min in all); `signoff run --release` on its database
+took 28 minutes more.
 
 Tools this project needs, all installed on the build machine:
 
