@@ -7,8 +7,10 @@ whose comment differs), every stage on 8 threads. The build folder was a copy of
 r13's. Make matched synthesis to detailed routing by content and ran the ECO,
 fill, GDS, the views, the sign-off command and our own scripts anew. The copied
 stamps held r13's absolute clone path and were rewritten to paths relative to
-the checkout, with their dates kept; a first start, made before the dates were
-kept, began synthesis again and was stopped within a minute.
+the checkout, with their dates kept. A first start, made before the dates were
+kept, saw the stamps newer than the databases, began synthesis again and was
+stopped within a minute; its clean step had deleted the synthesis results of the
+copy, which were copied back from r13's folder before the second start.
 
 The question was whether the ECO can keep more hold at FF than r13's +3.7 ps.
 Hold inside a block has read 4 to 6 ps worse in a chip's flat timing than in the
