@@ -27,4 +27,5 @@ r12    5ddffa1 + delay cells       global route     +4.9    0         +13.8   0 
 r13    12cc7a4                     ECO, sign-off    +20.1   0         +3.7    0         0      15,455    r13_delay_cells_routed.rst
 r14    0f297b2                     ECO, sign-off    +20.2   0         +5.5    0         0      15,455    r14_release_1_2.rst
 r15    0f297b2, r13's route        ECO, sign-off    +20.2   0         +5.5    0         0      15,455    r15_eco_hold_margin.rst
+r16    f1771c5                     GDS, sign-off    \-      \-        \-      0         0      \-        r16_replaced_machine_rail_vias.rst
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================

@@ -131,7 +131,13 @@ Open:
   and re-check markers between signal nets, two thirds on M2, spread over the
   logic rather than gathered at the SRAM pins or the hold buffers (r13's
   reports, in r14's record). Two attempts were made (the layer adjustments and
-  lower density of r08, the fewer cells of r13); no third was run. At 36 GB it leaves no room for a
+  lower density of r08, the fewer cells of r13); no third was run. r16 (commit
+  f1771c5, `runs/r16_replaced_machine_rail_vias.rst`) repeated the
+  sign-off on a replaced machine (SIGNOFF PASS, 29 checks; routing 9,630 s)
+  and found that the grid's 3.2 million M1-M2 rail-via cuts dominate the
+  router's cost bookkeeping. A rail-via pitch of 0.54 um cut the first pass's
+  memory from 30.8 to 22.0 GB at 90% in a trial; it is the third attempt, not
+  yet in the flow or routed in full. At 36 GB it leaves no room for a
   sign-off run beside it on this 47 GB machine (r10's first route was ended by
   the out-of-memory killer that way), and two sign-off runs side by side do not
   fit either (r11's).
