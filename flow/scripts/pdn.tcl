@@ -17,7 +17,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails overlap along every row, and pdngen's default fills the overlap with V1 cuts at
+# a 36 nm pitch: 3.2 million cuts against 0.29 million signal V1 vias, which the detailed router
+# carries in every spacing-cost update (about 30% of its time in a profile, and most of its memory
+# growth in the first pass). One cut every 0.54 um still carries a row's current to M2 with room to
+# spare: 216,522 cuts, both nets connected.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's own V6 arrays stand 34 nm apart where the rules want 45, so the cut pitch is given.
