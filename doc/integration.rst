@@ -10,11 +10,11 @@ ring and the scan ports are on the south edge. The ports, registers and behaviou
 are specified in the interface specification, and the floorplan, clocking and
 budgets are derived in the specification.
 
-Every figure here is from run r14, release 1.2 (commit 0f297b2): the frozen RTL
+Every figure here is from run r17, release 1.3 (commit 3483da9): the frozen RTL
 (6b158c6) taken to GDS by ``make signoff`` from an empty build, with the views
 that its ``make views`` wrote, read by ``make views-report`` (one corner per
-session) unless a figure names sign-off. The sign-off command passes on r14's
-database, with the release bars. Our own utilization check misses (55.19% of the
+session) unless a figure names sign-off or an earlier run. The sign-off command
+passes on r17's database, with the release bars. Our own utilization check misses (55.19% of the
 frozen outline against 56%), which changes nothing for the chip. The README
 lists what else is open. The Liberty models of releases 1.0 and 1.1 counted the
 SDC's input driver into every arc, which made hold at the block's inputs look up
@@ -131,15 +131,15 @@ figure (ps, capacitance in fF)                 ``clk``     ``clk``     ``ring_cl
                                                SS          FF          SS            FF
 =============================================  ==========  ==========  ============  ============
 pin capacitance                                2.42        2.88        11.16         11.47
-mean arrival, ``func``, SDC conditions         644.0       380.6       167.5         95.9
-mean arrival, ``shift``, SDC conditions        665.2       398.9       161.2         92.3
-mean arrival, ideal edge, no derate            613.8       366.7       123.6         78.0
+mean arrival, ``func``, SDC conditions         643.9       380.5       167.5         95.9
+mean arrival, ``shift``, SDC conditions        665.1       398.9       161.2         92.3
+mean arrival, ideal edge, no derate            613.7       366.6       123.6         78.0
 earliest and latest sink, ideal edge, rising   470 to 698  288 to 423  108 to 134    68 to 84
 =============================================  ==========  ==========  ============  ============
 
 The capacitances and the earliest and latest sink come from the Liberty models.
-The mean arrivals in SDC conditions are the ones that sign-off reports (644.0 ps
-at SS in ``func`` in r14) and that the SDC headers list. They take the SDC's
+The mean arrivals in SDC conditions are the ones that sign-off reports (643.9 ps
+at SS in ``func`` in r17) and that the SDC headers list. They take the SDC's
 ``BUFx4_ASAP7_75t_L`` driver and 10 fF load at the clock pin and lie midway
 between the early and the late derated arrival of each register. The ideal-edge
 means were measured in the sessions that wrote the models, with no driver and no
@@ -161,13 +161,13 @@ at the pin. The flow counts each budget from the clock's arrival at the register
 nearest the mean, and once the derates apply OpenSTA takes the late arrival of that
 register for the ``-max`` delays and the early one for the ``-min`` delays. Each
 number adds that arrival to an input's budget or subtracts it from an output's,
-the late one at SS (686.1 ps for ``clk`` in ``func``) and the early one at FF
-(356.5 ps), and its comment gives the arithmetic. The SDCs therefore reproduce the
+the late one at SS (686.0 ps for ``clk`` in ``func``) and the early one at FF
+(356.4 ps), and its comment gives the arithmetic. The SDCs therefore reproduce the
 flow's port timing for setup at SS and for hold at FF. In r06 they gave the same
 worst slack as the flow's ``func.sdc`` and ``shift.sdc`` for every interface
 within 1.6 ps; that comparison was not repeated on later views. Sign-off also
 checks hold at SS, and no single
-number can serve both corners. At SS the ``-min`` numbers are about 180 ps early,
+number can serve both corners. At SS the ``-min`` numbers are about 245 ps early,
 so the inputs fail hold by that much and the outputs pass too easily. Setup at FF
 is off the same way, by the difference of the late arrivals. To time those
 corners, take the arrivals for that corner from the SDC's header.
@@ -192,12 +192,12 @@ interface           ports                        outside  left    used  used  ho
 ==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
 DDC                 ``ddc_valid``, ``ddc_data``  400      570     305   135   139       62        150, 26
 bin return          ``fft_bin_*`` inputs         450      520     279   126   115       46        127, 10
-framer              ``frm_ready``                500      470     331   175   126       41        43, 6
-symbol strobe       ``sym_strobe``               550      420     202   81    131       49        105, 12
-core reset          ``rst_n``                    550      420     256   126   161       77        52, 41
+framer              ``frm_ready``                500      470     330   175   126       41        43, 6
+symbol strobe       ``sym_strobe``               550      420     202   81    131       49        105, 11
+core reset          ``rst_n``                    550      420     257   126   161       77        52, 41
 register ring       ``ring_rst_n``,              4000     5700    504   278   36        22        5134, 21
                     ``ring_in_*``
-scan, ``clk``       ``scan_in[14:0]``            550      420     287   141   75        50        20, 19
+scan, ``clk``       ``scan_in[14:0]``            550      420     287   141   75        51        20, 19
 scan, ``ring_clk``  ``scan_in[15]``              550      9150    259   121   184       84        8839, 80
 ==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
 
@@ -207,19 +207,20 @@ Outputs, in ps:
 interface           ports                    outside  left    used  used  SDC slack
                                              delay    inside  SS    FF    SS, FF
 ==================  =======================  =======  ======  ====  ====  ===========
-FFT samples         ``fft_out_*``            450      520     217   107   301, 56
-bin return          ``fft_bin_ready``        450      520     211   108   308, 87
-framer              ``frm_*`` outputs        500      470     190   108   280, 37
+FFT samples         ``fft_out_*``            450      520     220   107   298, 57
+bin return          ``fft_bin_ready``        450      520     211   108   307, 87
+framer              ``frm_*`` outputs        500      470     190   109   280, 37
 register ring       ``ring_out_*``           4000     5700    229   116   5457, 71
 scan, ``clk``       ``scan_out[14:0]``       550      420     276   186   136, 65
 scan, ``ring_clk``  ``scan_out[15]``         550      9150    137   73    8973, 77
 ==================  =======================  =======  ======  ====  ====  ===========
 
 In the models the framer's ``frm_ready`` uses the largest share of its inside
-time, 331 of 470 ps at SS, and it has the least hold slack at FF in the SDC
-timing, 6 ps. Sign-off's worst hold at FF is +5.5 ps in r14, on the path
-from ``frm_ready`` to the framer's skid register; between registers it is
-+7.1 ps (bare OpenSTA on r15's views, whose database r14 repeats).
+time, 330 of 470 ps at SS, and it has the least hold slack at FF in the SDC
+timing, 6 ps. Sign-off's worst hold at FF is +5.5 ps in r17, on the path
+from ``frm_ready`` to the framer's skid register. Between registers it was
++7.1 ps in bare OpenSTA on r15's views (the database that r14 repeats), and
+that measurement was not repeated on r17's views.
 The models show larger hold margins than the SDC timing because they have no
 derates. The slowest input is ``scan_en``, whose
 paths need 826 ps after the mean arrival at SS. The flow gives them five
@@ -328,12 +329,14 @@ apart, and each ``VDD`` strap lies 0.64 um east of a ``VSS`` strap, from x = 2.8
 (``VSS``) to 220.072 um (``VDD``). The block routes nothing above M7.
 
 The chip grid on M8 and M9 must drop vias onto every one of the 42 straps.
-Sign-off feeds each net over its M7 pins, and found a static drop of 0.66% on
-``VDD`` (4.6 mV of 0.7 V) and 0.64% on ``VSS`` at the sustained workload in r14,
+Sign-off feeds each net over its M7 pins, and found a static drop of 0.83% on
+``VDD`` (5.8 mV of 0.7 V) and 0.69% on ``VSS`` at the sustained workload in r17,
 against a limit of 3% per rail. The drop of the chip grid down to the straps comes on top of
-that and is the chip's to budget.
+that and is the chip's to budget. Inside the block the M1 and M2 rails of each row
+are joined by one V1 cut every 0.54 um. Release 1.2 (r14) had a cut every 36 nm
+and a drop of 0.66% on ``VDD`` and 0.64% on ``VSS``.
 
-At the sustained workload the block draws 50.1 mW at TT (r14 sign-off, the
+At the sustained workload the block draws 50.1 mW at TT (r17 sign-off, the
 workload simulated on the final netlist with extracted parasitics, 100% of pins
 annotated), of which 13.0 mW are the six SRAMs, 9.8 mW the clock network and
 0.9 mW leakage. The SRAM share

@@ -8,12 +8,12 @@ uplink_dfe,die_area_um2,42793.2
 uplink_dfe,die_aspect,1.19117
 uplink_dfe,excepted_endpoints,316
 uplink_dfe,exceptions,6
-uplink_dfe,hold_slack_ns,0.005548
+uplink_dfe,hold_slack_ns,0.005507
 uplink_dfe,latency_spread_cycles,0
 uplink_dfe,max_delays_ns,1
 uplink_dfe,period_ns,1
-uplink_dfe,power_mw,50.0903
-uplink_dfe,setup_slack_ns,0.020239
+uplink_dfe,power_mw,50.088
+uplink_dfe,setup_slack_ns,0.020162
 uplink_dfe,synth_cells,88695
 uplink_dfe,timed_endpoints,74830
-uplink_dfe,wire_length_um,522554
+uplink_dfe,wire_length_um,522522
