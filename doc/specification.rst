@@ -655,7 +655,8 @@ M7      vertical    0.544       10.8        whole core
 
 The M1 and M2 rails of a row are joined by one V1 cut every 0.54 um, not by the
 grid generator's default of a cut every 36 nm along the whole overlap: the default
-gives 3.2 million cuts, which the detailed router carries in every spacing check.
+gives 3.2 million cuts, which cost the detailed router about 10 GB of memory and
+an eighth of its time.
 The rails reach M5 through via stacks, and the power grid step checks that every
 supply pin placed by then reaches the straps.
 

@@ -20,8 +20,8 @@ vias from the machine, the control run described below repeated r16's flow
 on this machine up to the end of the router's first pass.
 
 Nothing ran beside the make, apart from CI of 3483da9 (in a 9 GB memory
-cgroup, from synthesis to detailed placement) and the control run's stages
-before routing, during the release check.
+cgroup, from synthesis to detailed placement). The control run's stages before
+routing ran beside the release check, and its detailed routing ran alone.
 
 What the rail vias cost
 -----------------------
@@ -43,13 +43,14 @@ V1 cuts in the grid        3,238,212       3,238,212       216,522
 power grid stage           167 s           74 s            19 s
 detailed placement         180 s           103 s           30 s
 clock trees                1,406 s         664 s           635 s
-router pin access          9 min           3.8 min         3.5 min
 =========================  ==============  ==============  ==============
 
 The control run is a clone at r16's commit (f1771c5) with a copy of r17's
 build folder, so that make rebuilt every stage from the power grid on with the
 dense rail vias, on r17's machine and alone on it. Its tree and global route
-gave the same counts and slacks as r17's. Its first routing pass, against r17's:
+gave the same counts and slacks as r17's. The dense cuts slow the power grid
+stage and detailed placement too (74 and 103 s against 19 and 30 s), but not
+the tree. The router's first pass, against r17's:
 
 ========  ====================  ====================
 progress  control               r17
@@ -61,31 +62,35 @@ progress  control               r17
 ========  ====================  ====================
 
 Both left the same violations at every step (3,848 at 30%, 7,030 at 60%). The
-dense cuts cost the router about 9 GB but only 2 to 8% of the first pass's
-time on this machine. Most of the difference between r16's 44 minutes and
-r17's 19 is therefore the machine, not the grid. The control's full route
-was still running when this record was first written.
+control then routed in full, alone on the machine:
+
+=======  ==================  ==================  ==================
+pass     r16                 control             r17
+=======  ==================  ==================  ==================
+access   9 min               4.0 min             3.5 min
+0        44 min, 21,379      21.5 min, 21,379    18.8 min, 21,379
+1        62 min, 1,878       30.4 min, 1,878     25.4 min, 1,878
+2        26 min, 1,037       11.8 min, 1,037     11.4 min, 1,037
+3        16 min, 9           5.8 min, 9          4.9 min, 9
+4        0.3 min, 0          0.1 min, 0          0.1 min, 0
+stage    9,630 s, 35.8 GB    4,489 s, 35.5 GB    3,913 s, 25.7 GB
+cpu      \-                  8:48:27             7:43:31
+=======  ==================  ==================  ==================
+
+Every pass left the same violations in all three. On one machine the sparser
+cuts save 13% of the stage's time (576 s) and 28% of its peak memory (9.8 GB).
+The rest of the difference between r16's 2 h 40 min and r17's 65 minutes is
+the machine: the control, with r16's grid, took 75 minutes. So the two-hour
+aim is met on this machine with either grid, and the change in the flow is
+worth its memory more than its time.
 
 Detailed routing
 ----------------
 
-=======  ==================  ==================
-pass     r16                 r17
-=======  ==================  ==================
-access   9 min               3.5 min
-0        44 min, 21,379      18.8 min, 21,379
-1        62 min, 1,878       25.4 min, 1,878
-2        26 min, 1,037       11.4 min, 1,037
-3        16 min, 9           4.9 min, 9
-4        0.3 min, 0          0.1 min, 0
-total    9,630 s, 35.8 GB    3,913 s, 25.7 GB
-=======  ==================  ==================
-
-Every pass left the same number of violations as r16's, so the sparser cuts
-did not change what the router had to repair, only what each repair cost. The
-stage took 65 minutes against the aim of two hours, and its 25.7 GB peak
-leaves about 20 GB of the machine free, room for CI or a sign-off run beside
-it (a second detailed route still does not fit).
+The sparser cuts did not change what the router had to repair, only what each
+repair cost. The stage took 65 minutes against the aim of two hours, and its
+25.7 GB peak leaves about 20 GB of the machine free, room for CI or a sign-off
+run beside it (a second detailed route still does not fit).
 
 Stages
 ------

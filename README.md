@@ -20,8 +20,9 @@ scripts misses its target: utilization on the frozen outline is 55.19% against
 56%. Every other script passes. The hand-off views are built by `make views`
 from r17's database, and the integration notes give their figures. Release 1.3
 differs from 1.2 (commit 0f297b2, run r14) only in the power grid's M1-M2 rail
-vias, one cut every 0.54 um in place of one every 36 nm, which cut detailed
-routing from 2 h 40 min to 65 minutes.
+vias, one cut every 0.54 um in place of one every 36 nm, which saves 13% of
+detailed routing's time and 28% of its memory on one machine. r17 routed in 65
+minutes on a faster machine than r14's 2 h 40 min.
 
 Releases 1.0 (commit 04f68d7, run r08, `SIGNOFF OPEN`) and 1.1 (commit 5ddffa1,
 run r11) must not be used: their Liberty models counted the SDC's input driver
@@ -123,11 +124,11 @@ Closed:
   cost bookkeeping, and since commit 3483da9 the grid places one cut every
   0.54 um (216,522 cuts). r17 routed in 65 minutes (3,913 s) with a 25.7 GB
   peak, every pass leaving r16's violation count, with IR drop 0.83% and DRC
-  passing. r17 ran on a faster machine than r14 and r16, and a control run of
-  the old grid on that machine shows that the sparser cuts save about 9 GB of
-  the router's memory but only a few percent of its first pass's time
-  (`runs/r17_release_1_3.rst`): the two hours are met on this machine, and
-  mostly because of it. The peak leaves room for CI or a sign-off run beside
+  passing. r17 ran on a faster machine than r14 and r16. A control run of the
+  old grid on r17's machine routed in 4,489 s with a 35.5 GB peak, so the
+  sparser cuts save 13% of the time and 28% of the memory, and the two hours
+  are met on this machine mostly because of the machine
+  (`runs/r17_release_1_3.rst`). The peak leaves room for CI or a sign-off run beside
   the router, but not for a second detailed route.
 
 Open:
@@ -225,7 +226,7 @@ to GDS (stage times added), of which 65 minutes in detailed routing on 8
 threads with a 25.7 GB peak, then the sign-off beside the views and our own
 scripts; `signoff run --release` on its database took 13 minutes more. The
 same make took 4 h 56 min in r14, on a slower machine and with the denser rail
-vias.
+vias (the machine accounts for most of the difference).
 
 Tools this project needs, all installed on the build machine:
 
