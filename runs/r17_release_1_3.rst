@@ -17,7 +17,7 @@ replaced again, with no build folder kept). This one is faster: stages whose
 inputs did not change ran 1.4 to 2.4 times faster than in r16 (synthesis 208
 against 314 s, the clock trees 635 against 1,406 s). To separate the rail
 vias from the machine, the control run described below repeated r16's flow
-on this machine up to the end of the router's first pass.
+on this machine through detailed routing.
 
 Nothing ran beside the make, apart from CI of 3483da9 (in a 9 GB memory
 cgroup, from synthesis to detailed placement). The control run's stages before
@@ -90,7 +90,13 @@ Detailed routing
 The sparser cuts did not change what the router had to repair, only what each
 repair cost. The stage took 65 minutes against the aim of two hours, and its
 25.7 GB peak leaves about 20 GB of the machine free, room for CI or a sign-off
-run beside it (a second detailed route still does not fit).
+run beside it (a second detailed route still does not fit). The router's
+closing lines in r17 and in the control:
+
+::
+
+    r17      [INFO DRT-0267] cpu time = 07:43:31, elapsed time = 01:00:35, memory = 22738.80 (MB), peak = 25097.10 (MB)
+    control  [INFO DRT-0267] cpu time = 08:48:27, elapsed time = 01:09:37, memory = 30808.88 (MB), peak = 34654.82 (MB)
 
 Stages
 ------
