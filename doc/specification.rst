@@ -392,48 +392,48 @@ horizontal M4 rails across its width, every 0.384 um, alternating VDD and VSS.
 Cell area and core size
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan step sizes the core from the synthesized area of each run, with
-every flop counted at the size of the SDFH scan flop that replaces it (0.3645 um2
-instead of 0.2916 um2), so that the starting utilization holds for the netlist
-that is placed. In r04 that area was:
+The core is sized from the synthesized area, with every flop counted at the size
+of the SDFH scan flop that replaces it (0.3645 um2 instead of 0.2916 um2), so that
+the starting utilization holds for the netlist that is placed. For the frozen RTL
+(run r18) that area is:
 
 ======================================================  ============
 part                                                    area (um2)
 ======================================================  ============
-standard cells (90,463 cells, 17,508 of them flops)     14,399
+standard cells (88,695 cells, 17,489 of them flops)     14,205
 six SRAMs, by their LEF outlines                        8,427
-total                                                   22,826
+total                                                   22,632
 ======================================================  ============
 
 At the specification's 56% utilization (cells and macros over the core) the core
-needs 22,826 / 0.56 = 40,761 um2, which at the flow's aspect of 1.2 is
-sqrt(40,761 / 1.2) = 184.30 um tall. The core must also hold a column of two SRAMs
+needs 22,632 / 0.56 = 40,414 um2, which at an aspect of 1.2 is
+sqrt(40,414 / 1.2) = 183.52 um tall. The core must also hold a column of two SRAMs
 (168 um), its 1.08 um keep-out and at least 10.8 um of rows above it, 179.88 um in
 all, and the larger of the two heights is used. The height is rounded up to an
-even number of 0.27 um rows, 184.680 um (684 rows), and the width of 40,761 /
-184.68 = 220.7 um up to the 0.054 um site, 220.752 um. This core of 40,768 um2
-has an aspect of 1.195, inside the specification's 1:1 to 1.4:1, and a
+even number of 0.27 um rows, 183.600 um (680 rows), and the width of 40,414 /
+183.6 = 220.12 um up to the 0.054 um site, 220.158 um. This core of 40,421 um2
+has an aspect of 1.199, inside the specification's 1:1 to 1.4:1, and a
 utilization of 55.99%. The die adds a margin of 2.16 um on each side, which makes
-it 225.072 by 189.000 um. The register clones that placement adds, the fanout
-trees and the repair buffers come on top of the 56%.
+it 224.478 by 187.920 um. The register clones that placement adds, the fanout
+trees, the clock tree and the repair buffers come on top of the 56%.
 
 Regions
 ~~~~~~~
 
-Coordinates are in um from the south-west corner of the core, at the r02 sizes.
+Coordinates are in um from the south-west corner of the core.
 
 ================  ==========================  ===============  ========================================
 region            x                           y                contents
 ================  ==========================  ===============  ========================================
-west part         0 to 123.6                  0 to 180.9       filters, AGCs, ``slot_ctrl``,
+west part         0 to 125.66                 0 to 183.60      filters, AGCs, ``slot_ctrl``,
                                                                ``coef_bank``, ``fft_out``, ring node
                                                                and register file
-channel *s*       10.8 wide, west of column   0 to 169.1       queue logic of stream *s*
+channel *s*       10.8 wide, west of column   0 to 169.08      queue logic of stream *s*
                   *s*
-SRAM column *s*   134.41 + 27.54s,            0 to 168.0       word 0 SRAM south, word 1 SRAM north,
+SRAM column *s*   137.538 + 27.54s,           0 to 168.0       word 0 SRAM south, word 1 SRAM north,
                   16.72 wide                                   both in R0
-north rows        123.6 to 217.0              169.1 to 180.9   compressor, read-side buffers
-east strip        207.3 to 217.0              0 to 180.9       ``framer_out`` registers, port buffers
+north rows        125.66 to 220.16            169.08 to 183.6  compressor, read-side buffers
+east strip        210.42 to 220.16            0 to 183.6       ``framer_out`` registers, port buffers
 ================  ==========================  ===============  ========================================
 
 The floorplan step builds the columns from the east. It keeps 10.8 um along the
@@ -443,25 +443,24 @@ the 0.054 um site. Stream 0 takes the westmost column, next to the west part. Th
 SRAMs stand on the south edge of the core, which lies on an M4 track, so every pin
 on their west edges is on a track. Each column has a keep-out of 1.08 um on its
 west, east and north sides, with no rows and no tap cells. That leaves 8.66 um of
-rows in channels 1 and 2, 9.74 um in the east strip and 11.82 um in the north rows,
-while channel 0 is open to the west part.
+rows in channels 1 and 2, 9.74 um in the east strip and 14.52 um (53 rows) in the
+north rows, while channel 0 is open to the west part.
 
 The flow sets no regions for the logic, and the placer puts it near its pins and
-macros. In r02 the filters settled roughly in bands in stream order from the
-south, the three AGCs lay side by side along the north of the west part under the
-FFT sample pins, and the compressor spread over the east end of the west part and
-channel 0.
+macros. The filters settle roughly in bands in stream order from the south, the
+three AGCs lie side by side along the north of the west part under the FFT sample
+pins, and the compressor spreads over the east end of the west part, channel 0
+and the north rows under the bin pins.
 
 The SRAMs are placed in R0 so that all their pins face west, into the channel that
-holds the stream's queue logic. Channels 1 and 2 have 8.66 x 169.1 = 1,464 um2 of
-rows each. The unit synthesis of r01 put a queue at about 7,600 cells, roughly
-1,000 um2 after scan at the block's mean cell size. That is about two thirds of the
-channel, more than the 56% of the core, and in r02 part of each queue spread out of
-its channel into the north rows and westward.
+holds the stream's queue logic. Channels 1 and 2 have 8.66 x 169.08 = 1,464 um2 of
+rows each. A queue synthesizes to roughly 1,000 um2 after scan, about two thirds
+of the channel and more than the 56% of the core, so part of each queue spreads
+out of its channel into the north rows and westward.
 
 The framer's output registers and port buffers sit in the east strip, because M1
-to M4 cannot cross the SRAMs. In r02 the framer's 321 flops took about 120 um2 of
-the strip's 1,760 um2.
+to M4 cannot cross the SRAMs. The framer's 321 flops take about 120 um2 of the
+strip's 9.74 x 183.6 = 1,788 um2.
 
 Pins
 ~~~~
@@ -472,16 +471,19 @@ and east edges and of M5 on the north and south edges.
 ======  ===================================  ====  ====================  =======
 edge    interface                            pins  span along edge (um)  spacing
 ======  ===================================  ====  ====================  =======
-west    DDC of stream *s*                    32    60.3s + 15.1 to       0.94 um
-                                                   60.3s + 45.2
-west    ``ddc_valid``                        1     at 90.5               \-
-north   FFT samples                          98    5.0 to 98.6           0.96 um
-north   bin return                           53    103.6 to 143.6        0.75 um
-east    framer                               147   2.0 to 178.9          1.20 um
-south   scan, resets, strobe                 35    82.9 to 111.9         0.83 um
-south   ``clk``                              1     at 112.9              \-
-south   ring                                 20    113.9 to 127.9        0.70 um
+west    DDC of stream *s*                    32    61.2s + 18.0 to       0.96 um
+                                                   61.2s + 47.6
+west    ``ddc_valid``                        1     at 94.0               \-
+north   FFT samples                          98    7.6 to 103.4          0.99 um
+north   bin return                           53    109.3 to 148.5        0.75 um
+east    framer                               147   4.8 to 183.2          1.22 um
+south   scan, resets, strobe                 35    82.7 to 110.8         0.83 um
+south   ``clk``                              1     at 112.2              \-
+south   ring                                 20    113.6 to 126.9        0.70 um
 ======  ===================================  ====  ====================  =======
+
+Spans are in um along the die edge from its south-west corner, as the pin step
+places them at the outline of the frozen RTL (run r18).
 
 Each stream's DDC pins take the middle half of its third of the west edge. The bin
 return is centred 10.8 um west of column 0, at the east end of the west part.
@@ -618,9 +620,12 @@ port register that is more than 35 ps from the port registers' mean arrival at S
 by the nearest clock cell ahead of it whose other port registers lie on the same
 side of the mean (slower for an early register, faster for a late one); and on
 each path with less than 10 ps of hold it makes slower the data cell with the
-most setup slack, if that slack is at least 20 ps and its edge is within 90% of
-the slew limit before the swap (the edge after it is not read: in r15 one swap
-took a pin at SS to 302.9 ps, within the 320 ps limit). The 10 ps cover the 2.1 ps by which sign-off found FF hold
+most setup slack, if that slack is at least 20 ps. The slew guard is read after
+each round's swaps: a cell whose slower flavour takes any pin of its net beyond
+90% of the slew limit goes back and is not tried again. An edge read before the
+swap let one flop's load reach 302.9 ps at SS in r15 and r17, and on r17's route
+the guard after the swap takes that swap back and leaves no pin inside the block
+over 288 ps (the ECO run on r17's routed database, run r18). The 10 ps cover the 2.1 ps by which sign-off found FF hold
 below the ECO's own figure in r09, and the 4 to 6 ps by which hold inside a
 block has read worse in a chip's flat timing than in the block alone. On r13's
 route, 10 ps in place of 5 took sign-off's FF hold from +3.7 to +5.5 ps (r15);
@@ -714,21 +719,26 @@ period. In ``func`` mode the scan ports take the same 550 ps as the core reset.
 Outline
 -------
 
-The RTL is frozen at commit 6b158c6 with ``STREAMS`` = 3. Its synthesis (run r05)
-gave 93,630 cells, 17,490 of them flops, and 14,541 um2 of standard cells with the
-scan flops beside the six SRAMs' 8,427 um2. At 56% starting utilization that
-fixes the outline:
+The RTL is frozen at commit 6b158c6 with ``STREAMS`` = 3. The core is sized as
+described under Cell area and core size, and ``flow/stages.mk`` holds the result,
+so that the outline no longer follows the synthesized area:
 
 ==================  =====================  ==========  ======
 outline             width x height (um)    area (um2)  aspect
 ==================  =====================  ==========  ======
-core                221.454 x 185.220      41,018      1.196
-die                 225.774 x 189.540      42,793      1.191
+core                220.158 x 183.600      40,421      1.199
+die                 224.478 x 187.920      42,184      1.195
 ==================  =====================  ==========  ======
 
-The flow takes these sizes from ``flow/stages.mk`` and no longer derives them from
-the synthesized area. After the freeze an RTL change needs a reason from a
-report, a review or a failing test.
+This outline replaces the one fixed at the freeze (core 221.454 by 185.220 um, die
+225.774 by 189.540 um, release 1.3 and earlier). That one was sized in run r05 on a
+netlist that still held 3,650 cells whose outputs drove nothing, 14,541 um2 of
+cells in all. Synthesis has not made such cells since r07, so the same RTL gives
+14,205 um2 and the old core held it at 55.19%, below the specification's 56%. The
+new core is 1.3 um narrower and 1.6 um lower, which takes six rows from the rows
+above the SRAM columns and moves the columns 1.3 um west. Everything else in the
+floorplan is derived from the core's edges and follows it. After the freeze an RTL
+change needs a reason from a report, a review or a failing test.
 
 References
 ----------

@@ -4,10 +4,13 @@
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.2
 export CORE_MARGIN = 2.16
-# The outline is fixed at the RTL freeze (commit 6b158c6, run r05): 93,630 cells synthesized,
-# 14,541 um2 of cells with scan flops and 8,427 um2 of SRAM at 56% give this core.
-export CORE_WIDTH = 221.454
-export CORE_HEIGHT = 185.220
+# Outline of the frozen RTL (commit 6b158c6), sized as floorplan.tcl sizes it: 14,205 um2 of cells
+# with scan flops and 8,427 um2 of SRAM at 56% need 40,414 um2, a height of 183.52 um at aspect 1.2
+# rounds up to 340 rows (183.600 um) and the width up to 4,077 sites (220.158 um), 55.99%.
+# It replaces the freeze's outline (221.454 x 185.220 um), which was sized on a netlist that still
+# held 3,650 cells with unloaded outputs and gave 55.19% once synthesis stopped making them.
+export CORE_WIDTH = 220.158
+export CORE_HEIGHT = 183.600
 export PLACE_SITE = asap7sc7p5t
 
 # SRAM columns: keep-out around each column, logic channel west of it, framer strip along the east edge

@@ -24,6 +24,13 @@ vias, one cut every 0.54 um in place of one every 36 nm, which saves 13% of
 detailed routing's time and 28% of its memory on one machine. r17 routed in 65
 minutes on a faster machine than r14's 2 h 40 min.
 
+Release 2.0 is in progress. The flow now builds a new outline, core 220.158 x
+183.600 um and die 224.478 x 187.920 um (55.99% with scan flops), sized from the
+frozen RTL's netlist, and the specification's limits hold it as goals (see the
+specification's Outline section). Until the 2.0 release run lands, the figures
+below are release 1.3's at its outline (core 221.454 x 185.220 um), and a
+`make signoff` of this commit is not yet recorded.
+
 Releases 1.0 (commit 04f68d7, run r08, `SIGNOFF OPEN`) and 1.1 (commit 5ddffa1,
 run r11) must not be used: their Liberty models counted the SDC's input driver
 into every arc (up to 23 ps of clock to output, hold arcs up to 16 ps short at
