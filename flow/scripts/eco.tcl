@@ -151,7 +151,7 @@ proc flavour {master} {
     return $suffix
 }
 # Swaps an instance one flavour slower (step -1) or faster (step 1); false where there is none.
-array set swaps {slew 0 port_skew 0 hold 0}
+array set swaps {slew 0 port_skew 0 hold 0 hold_undone 0}
 proc swap {inst step kind} {
     set master [$inst getMaster]
     set suffix [flavour $master]
@@ -352,9 +352,10 @@ proc hold_path_cells {corner} {
     }
     return $paths
 }
-# On each path, the data cell with the most setup slack that can still be made slower, has at
-# least ECO_SETUP_GUARD_PS of it and drives an edge within ECO_SLEW_SHARE of the slew limit, unless
-# a cell of the path was made slower in this round already
+# On each path, the data cell with the most setup slack that can still be made slower and has at
+# least ECO_SETUP_GUARD_PS of it, unless a cell of the path was made slower in this round already.
+# Cells whose slower flavour took their net over the slew guard are not tried again.
+set slew_barred {}
 proc hold_candidate {cells touched} {
     set best NULL
     set best_slack ""
@@ -362,11 +363,7 @@ proc hold_candidate {cells touched} {
         if {[dict exists $touched [$inst getName]]} {
             return NULL
         }
-        if {[flavour [$inst getMaster]] eq "R"} {
-            continue
-        }
-        # A slower cell also drives a slower edge: none near the slew limit is taken.
-        if {[get_property [get_pins $pin] slew_max] > $::slew_share * $::slew_limit_ps} {
+        if {[flavour [$inst getMaster]] eq "R" || [dict exists $::slew_barred [$inst getName]]} {
             continue
         }
         set slack [get_property [get_pins $pin] slack_max]
@@ -379,6 +376,21 @@ proc hold_candidate {cells touched} {
         }
     }
     return $best
+}
+# Worst slew at any pin of the nets that an instance drives, in ps
+proc net_slew {inst} {
+    set worst 0.0
+    set cell [get_cells [string map {\\ {}} [$inst getName]]]
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $output]
+        if {$net eq ""} {
+            continue
+        }
+        foreach object [concat [get_pins -of_objects $net] [get_ports -quiet -of_objects $net]] {
+            set worst [expr {max($worst, [get_property $object slew_max])}]
+        }
+    }
+    return $worst
 }
 for {set round 0} {$round < $hold_rounds} {incr round} {
     set touched {}
@@ -398,8 +410,23 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
     dict for {name inst} $touched {
         swap $inst -1 hold
     }
+
+    # slew guard, read after the swaps
+    # A slower cell drives a slower edge, and the worst pin is often a load at the far end of the
+    # wire rather than the driver (r17: a flop made slower for hold passed the guard at its QN pin
+    # and took a load to 302.9 ps at SS). So each swapped cell's nets are read once the timer has
+    # the new flavour, and a cell that takes any pin over the guard goes back and is barred.
+    set undone 0
+    dict for {name inst} $touched {
+        if {[net_slew $inst] > $slew_share * $slew_limit_ps} {
+            swap $inst 1 hold_undone
+            dict set slew_barred $name 1
+            incr undone
+        }
+    }
     puts "hold round $round: $paths paths under $hold_margin_ps ps, [dict size $touched] cells\
-        made slower, $stuck paths without a candidate or with one made slower in this round"
+        made slower, $undone of them taken back for slew, $stuck paths without a candidate or\
+        with one made slower in this round"
     if {[dict size $touched] == 0} {
         break
     }
@@ -407,7 +434,8 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
 
 # --- result ----------------------------------------------------------------------------------
 set_max_transition $slew_limit_ps [current_design]
-puts "swaps: slew $swaps(slew), port skew $swaps(port_skew), hold $swaps(hold)"
+puts "swaps: slew $swaps(slew), port skew $swaps(port_skew), hold $swaps(hold)\
+    ($swaps(hold_undone) of them taken back for slew)"
 set deviations [port_deviations $port_regs]
 puts [format "port registers at SS: deviations %.1f to %.1f ps from the mean" \
     [tcl::mathfunc::min {*}[dict values $deviations]] [tcl::mathfunc::max {*}[dict values $deviations]]]
