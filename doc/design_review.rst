@@ -183,3 +183,64 @@ Three points came up that are not faults but need care in the design:
   captured in the cycle after the read.
 - The stage-balance spread cannot be judged without synthesis. It is watched from
   the first synthesis on.
+
+The outline of release 2.0 (core 220.158 by 183.600 um in place of the freeze's
+221.454 by 185.220 um) was reviewed in the same way, by reading the requirements
+and the changed floorplan section of the specification and measuring the
+floorplan and placement of run r18 against r17. The pin counts and spans per
+edge, the pins' tracks, the SRAM pin access, the channel fill, the M6 crossing
+over the columns and the power grid's connections were found sound at the new
+outline. The faults were all in the specification's figures, and no setting of
+the flow changed because of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - The rows above the SRAM columns were said to hold the compressor. The
+       compressor is 6,838 cells and about 1,315 um2 with scan flops, while the
+       53 rows above the columns hold about 830 um2 at the placement density.
+       In r18 only 85 um2 of the compressor lies there, beside 456 um2 of queue
+       2's slot registers, and r17 had the same split.
+     - minor
+     - The specification's regions say where the compressor is placed (east
+       end of the west part, channels 0 and 1) and what fills the rows above
+       the columns. The floorplan step's comment names the read side.
+     - r18 placement (per-region area), r19
+   * - R17
+     - Row widths and counts were quoted from keep-out edges: 8.66 um for
+       channels 1 and 2 (rows are 8.64 um), 9.74 um for the east strip (9.72
+       um), 14.52 um above the columns (53 rows are 14.31 um), and "340 rows"
+       for 340 row pairs.
+     - minor
+     - The figures are taken from the rows and sites.
+     - r18 floorplan (row boxes)
+   * - R18
+     - The west part was drawn to 125.66 um, which made channel 0 11.88 um wide
+       and put the centre of the bin-return pins (126.74 um) inside channel 0
+       rather than at the east end of the west part.
+     - minor
+     - Every channel is 10.8 um wide including its keep-out, so the west part
+       ends at 126.74 um.
+     - r18 pin placement
+   * - R19
+     - The framer was given as 321 flops and 120 um2. The netlist has 368 flops
+       (134 um2 as scan flops), and its 45 stream select flops sit in channel 2,
+       not in the east strip.
+     - minor
+     - Figures corrected. The strip is 12% full, so no change to the floorplan.
+     - r18 placement
+   * - R20
+     - The integration notes, the README and the pending list still gave the
+       old die (225.774 by 189.540 um) and the utilization miss, which a build
+       of the new outline no longer has (56.00% by the utilization script on
+       r18's scan database).
+     - minor
+     - Renewed from the release run of the new outline.
+     - r19

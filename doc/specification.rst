@@ -425,15 +425,16 @@ Coordinates are in um from the south-west corner of the core.
 ================  ==========================  ===============  ========================================
 region            x                           y                contents
 ================  ==========================  ===============  ========================================
-west part         0 to 125.66                 0 to 183.60      filters, AGCs, ``slot_ctrl``,
-                                                               ``coef_bank``, ``fft_out``, ring node
-                                                               and register file
-channel *s*       10.8 wide, west of column   0 to 169.08      queue logic of stream *s*
-                  *s*
+west part         0 to 126.74                 0 to 183.60      filters, AGCs, ``slot_ctrl``,
+                                                               ``coef_bank``, ``fft_out``, ring node,
+                                                               register file, part of the compressor
+channel *s*       10.8 wide, west of column   0 to 169.02      queue logic of stream *s*, part of the
+                  *s*, keep-out included                       compressor in channels 0 and 1
 SRAM column *s*   137.538 + 27.54s,           0 to 168.0       word 0 SRAM south, word 1 SRAM north,
                   16.72 wide                                   both in R0
-north rows        125.66 to 220.16            169.08 to 183.6  compressor, read-side buffers
-east strip        210.42 to 220.16            0 to 183.6       ``framer_out`` registers, port buffers
+north rows        126.74 to 220.16            169.29 to 183.6  slot registers of queue 2, read-side
+                                                               buffers
+east strip        210.44 to 220.16            0 to 183.6       ``framer_out`` registers, port buffers
 ================  ==========================  ===============  ========================================
 
 The floorplan step builds the columns from the east. It keeps 10.8 um along the
@@ -442,25 +443,32 @@ further column 10.8 um west of the one before, with every origin rounded down to
 the 0.054 um site. Stream 0 takes the westmost column, next to the west part. The
 SRAMs stand on the south edge of the core, which lies on an M4 track, so every pin
 on their west edges is on a track. Each column has a keep-out of 1.08 um on its
-west, east and north sides, with no rows and no tap cells. That leaves 8.66 um of
-rows in channels 1 and 2, 9.74 um in the east strip and 14.52 um (53 rows) in the
-north rows, while channel 0 is open to the west part.
+west, east and north sides, with no rows and no tap cells. That leaves rows of
+8.64 um (160 sites) in channels 1 and 2 and 9.72 um (180 sites) in the east strip,
+and 53 rows (14.31 um) above the columns, while channel 0 is open to the west
+part.
 
 The flow sets no regions for the logic, and the placer puts it near its pins and
-macros. The filters settle roughly in bands in stream order from the south, the
-three AGCs lie side by side along the north of the west part under the FFT sample
-pins, and the compressor spreads over the east end of the west part, channel 0
-and the north rows under the bin pins.
+macros. The filters settle roughly in bands in stream order from the south, and
+the three AGCs lie side by side along the north of the west part under the FFT
+sample pins. The compressor (6,838 cells, about 1,315 um2 with scan flops) is
+larger than the rows above the columns east of the west part (about 1,340 um2),
+which hold about 830 um2 at the placement density of 0.62. It spreads over the east end of the west part and
+channels 0 and 1 instead, under the bin pins, and the rows above the columns take
+mostly the slot registers of queue 2 (run r18: 85 um2 of the compressor and
+456 um2 of queue 2 there, about the same as in r17).
 
 The SRAMs are placed in R0 so that all their pins face west, into the channel that
-holds the stream's queue logic. Channels 1 and 2 have 8.66 x 169.08 = 1,464 um2 of
+holds the stream's queue logic. Channels 1 and 2 have 8.64 x 169.02 = 1,460 um2 of
 rows each. A queue synthesizes to roughly 1,000 um2 after scan, about two thirds
 of the channel and more than the 56% of the core, so part of each queue spreads
 out of its channel into the north rows and westward.
 
 The framer's output registers and port buffers sit in the east strip, because M1
-to M4 cannot cross the SRAMs. The framer's 321 flops take about 120 um2 of the
-strip's 9.74 x 183.6 = 1,788 um2.
+to M4 cannot cross the SRAMs. The strip has 9.72 x 169.02 = 1,643 um2 of rows
+beside the columns. The framer's 368 flops take about 134 um2 as scan flops. In
+r18 150 um2 of the framer sat in the strip, which with the port buffers filled
+12% of its rows, and the framer's stream select registers sat in channel 2.
 
 Pins
 ~~~~

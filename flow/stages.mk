@@ -6,7 +6,7 @@ export CORE_ASPECT_RATIO = 1.2
 export CORE_MARGIN = 2.16
 # Outline of the frozen RTL (commit 6b158c6), sized as floorplan.tcl sizes it: 14,205 um2 of cells
 # with scan flops and 8,427 um2 of SRAM at 56% need 40,414 um2, a height of 183.52 um at aspect 1.2
-# rounds up to 340 rows (183.600 um) and the width up to 4,077 sites (220.158 um), 55.99%.
+# rounds up to 340 row pairs (183.600 um) and the width up to 4,077 sites (220.158 um), 55.99%.
 # It replaces the freeze's outline (221.454 x 185.220 um), which was sized on a netlist that still
 # held 3,650 cells with unloaded outputs and gave 55.19% once synthesis stopped making them.
 export CORE_WIDTH = 220.158
@@ -28,7 +28,8 @@ export TAP_DISTANCE = 25
 # placement
 # At 0.68 the middle of the west part reached 66% cell area per 20 um square at placement and 73%
 # after routing in r07, and the detailed router's spacing misses followed that density. At 0.62
-# the densest square at placement holds 62%, and setup still meets there (+1.6 ps at SS).
+# the densest square at placement holds 62 to 64% (r08, r17, r18), and setup meets after the
+# tree's repair (r18: -5.9 ps at placement, +4.1 ps after the tree).
 export PLACE_DENSITY = 0.62
 # Routability mode cut the estimated congestion from 1.13 to 1.02 but tripled the placement time, so
 # it is left to the routing step to ask for it.

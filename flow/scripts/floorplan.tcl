@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 puts [format "synthesized area with scan flops: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 # core outline
-# The height must hold a column of two SRAMs with a few rows above it for the compressor, so a
+# The height must hold a column of two SRAMs with a few rows above it for the read side, so a
 # small design gets a squarer core rather than a lower one.
 set site [find_site $::env(PLACE_SITE)]
 set site_width [expr {double([$site getWidth]) / $dbu}]
