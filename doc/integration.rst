@@ -2,23 +2,28 @@ Guanabana-DFE integration notes
 ===============================
 
 ``uplink_dfe`` is one flat hard block with six SRAM macros inside, placed once on
-the chip. Its die is 225.774 by 189.540 um, a core of 221.454 by 185.220 um with a
-margin of 2.16 um on every side. DDC samples enter on the west edge and filtered
-samples leave north to the FFT. The FFT's bins come back on the north edge, and
-compressed PRBs leave east to the framer. The clocks, the resets, the register
-ring and the scan ports are on the south edge. The ports, registers and behaviour
-are specified in the interface specification, and the floorplan, clocking and
-budgets are derived in the specification.
+the chip. Its die is 224.478 by 187.920 um, a core of 220.158 by 183.600 um with a
+margin of 2.16 um on every side. Release 2.0 changes the outline from release
+1.3's die of 225.774 by 189.540 um, so the chip floorplan must take release 2.0's
+LEF abstract. DDC samples enter on the west edge and filtered samples leave north
+to the FFT. The FFT's bins come back on the north edge, and compressed PRBs leave
+east to the framer. The clocks, the resets, the register ring and the scan ports
+are on the south edge. The ports, registers and behaviour are specified in the
+interface specification, and the floorplan, clocking and budgets are derived in
+the specification.
 
-Every figure here is from run r17, release 1.3 (commit 3483da9): the frozen RTL
-(6b158c6) taken to GDS by ``make signoff`` from an empty build, with the views
-that its ``make views`` wrote, read by ``make views-report`` (one corner per
-session) unless a figure names sign-off or an earlier run. The sign-off command
-passes on r17's database, with the release bars. Our own utilization check misses (55.19% of the
-frozen outline against 56%), which changes nothing for the chip. The README
-lists what else is open. The Liberty models of releases 1.0 and 1.1 counted the
-SDC's input driver into every arc, which made hold at the block's inputs look up
-to 16 ps better than it is, so they must not be used.
+Every figure here is from run r19, the release run of 2.0 (commit 8efcbba): the
+frozen RTL (6b158c6) taken to GDS by ``make signoff`` in a clean clone with an
+empty build, with the views that its ``make views`` wrote, read by ``make
+views-report`` (one corner per session) unless a figure names sign-off or an
+earlier run. ``make signoff`` ended ``SIGNOFF PASS`` with 28 checks, and every one
+of our own scripts passes, including the utilization check at 56.00%.
+``signoff run --release`` on the same database ended ``SIGNOFF PASS`` with 29
+checks, so the block is signed off. Release 1.3 can still be built from its commit 3483da9, and
+its notes are in the git history. The README lists what is still open. The
+Liberty models of releases 1.0 and 1.1 counted the SDC's input driver into every
+arc, which made hold at the block's inputs look up to 16 ps better than it is, so
+they must not be used.
 
 Views
 -----
@@ -86,19 +91,19 @@ gives them.
 ======  =====  ======================================  ====  ==================  ==========
 edge    layer  ports                                   pins  position (um)       pitch (um)
 ======  =====  ======================================  ====  ==================  ==========
-west    M4     ``ddc_data[31:0]`` (stream 0)           32    18.11 to 48.01      0.96
-west    M4     ``ddc_data[63:32]`` (stream 1)          32    79.84 to 109.74     0.96
-west    M4     ``ddc_valid``                           1     94.76               \-
-west    M4     ``ddc_data[95:64]`` (stream 2)          32    141.56 to 171.47    0.96
-north   M5     ``fft_out_*``                           98    7.69 to 104.70      1.00
-north   M5     ``fft_bin_*``                           53    110.60 to 149.82    0.75
-east    M4     ``frm_*``                               147   4.81 to 184.76      1.23
-south   M5     ``scan_in``, ``scan_out``, ``scan_en``  33    83.29 to 109.84     0.83
-south   M5     ``rst_n``                               1     110.65              \-
-south   M5     ``sym_strobe``                          1     111.47              \-
-south   M5     ``clk``                                 1     112.91              \-
-south   M5     ``ring_clk``                            1     114.25              \-
-south   M5     ``ring_rst_n``, ``ring_in_*``,          19    114.97 to 127.55    0.70
+west    M4     ``ddc_data[31:0]`` (stream 0)           32    17.96 to 47.58      0.96
+west    M4     ``ddc_data[63:32]`` (stream 1)          32    79.16 to 108.78     0.96
+west    M4     ``ddc_valid``                           1     94.00               \-
+west    M4     ``ddc_data[95:64]`` (stream 2)          32    140.36 to 169.98    0.96
+north   M5     ``fft_out_*``                           98    7.64 to 103.40      0.99
+north   M5     ``fft_bin_*``                           53    109.31 to 148.52    0.75
+east    M4     ``frm_*``                               147   4.76 to 183.18      1.22
+south   M5     ``scan_in``, ``scan_out``, ``scan_en``  33    82.67 to 109.16     0.83
+south   M5     ``rst_n``                               1     110.03              \-
+south   M5     ``sym_strobe``                          1     110.84              \-
+south   M5     ``clk``                                 1     112.24              \-
+south   M5     ``ring_clk``                            1     113.58              \-
+south   M5     ``ring_rst_n``, ``ring_in_*``,          19    114.30 to 126.92    0.70
                ``ring_out_*``
 ======  =====  ======================================  ====  ==================  ==========
 
@@ -111,7 +116,7 @@ its neighbour.
 Clock domains and crossings
 ---------------------------
 
-``clk`` enters at the centre of the south edge, 0.02 um from the centre of the core,
+``clk`` enters at the centre of the south edge, 0.003 um from the centre of the core,
 and ``ring_clk`` 1.34 um east of it. Inside, ``clk`` feeds one tree with a clock
 gate for each stream and each SRAM column, and ``ring_clk`` feeds its own small tree
 around the ring node. To the chip each clock pin is one load, with the capacitance
@@ -130,16 +135,16 @@ clocked ahead of their registers on purpose (see Clocking in the specification).
 figure (ps, capacitance in fF)                 ``clk``     ``clk``     ``ring_clk``  ``ring_clk``
                                                SS          FF          SS            FF
 =============================================  ==========  ==========  ============  ============
-pin capacitance                                2.42        2.88        11.16         11.47
-mean arrival, ``func``, SDC conditions         643.9       380.5       167.5         95.9
-mean arrival, ``shift``, SDC conditions        665.1       398.9       161.2         92.3
-mean arrival, ideal edge, no derate            613.7       366.6       123.6         78.0
-earliest and latest sink, ideal edge, rising   470 to 698  288 to 423  108 to 134    68 to 84
+pin capacitance                                2.42        2.88        9.89          10.20
+mean arrival, ``func``, SDC conditions         693.3       406.6       163.5         93.5
+mean arrival, ``shift``, SDC conditions        717.4       425.8       158.5         90.7
+mean arrival, ideal edge, no derate            663.1       392.8       120.9         75.7
+earliest and latest sink, ideal edge, rising   569 to 734  338 to 440  112 to 130    70 to 81
 =============================================  ==========  ==========  ============  ============
 
 The capacitances and the earliest and latest sink come from the Liberty models.
-The mean arrivals in SDC conditions are the ones that sign-off reports (643.9 ps
-at SS in ``func`` in r17) and that the SDC headers list. They take the SDC's
+The mean arrivals in SDC conditions are the ones that sign-off reports (693.3 ps
+at SS in ``func`` in r19) and that the SDC headers list. They take the SDC's
 ``BUFx4_ASAP7_75t_L`` driver and 10 fF load at the clock pin and lie midway
 between the early and the late derated arrival of each register. The ideal-edge
 means were measured in the sessions that wrote the models, with no driver and no
@@ -161,13 +166,13 @@ at the pin. The flow counts each budget from the clock's arrival at the register
 nearest the mean, and once the derates apply OpenSTA takes the late arrival of that
 register for the ``-max`` delays and the early one for the ``-min`` delays. Each
 number adds that arrival to an input's budget or subtracts it from an output's,
-the late one at SS (686.0 ps for ``clk`` in ``func``) and the early one at FF
-(356.4 ps), and its comment gives the arithmetic. The SDCs therefore reproduce the
+the late one at SS (737.1 ps for ``clk`` in ``func``) and the early one at FF
+(381.5 ps), and its comment gives the arithmetic. The SDCs therefore reproduce the
 flow's port timing for setup at SS and for hold at FF. In r06 they gave the same
 worst slack as the flow's ``func.sdc`` and ``shift.sdc`` for every interface
 within 1.6 ps; that comparison was not repeated on later views. Sign-off also
 checks hold at SS, and no single
-number can serve both corners. At SS the ``-min`` numbers are about 245 ps early,
+number can serve both corners. At SS the ``-min`` numbers are about 268 ps early,
 so the inputs fail hold by that much and the outputs pass too easily. Setup at FF
 is off the same way, by the difference of the late arrivals. To time those
 corners, take the arrivals for that corner from the SDC's header.
@@ -190,15 +195,15 @@ interface           ports                        outside  left    used  used  ho
                                                  delay    inside  SS    FF    margin    margin    SS, FF
                                                                               SS        FF
 ==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
-DDC                 ``ddc_valid``, ``ddc_data``  400      570     305   135   139       62        150, 26
-bin return          ``fft_bin_*`` inputs         450      520     279   126   115       46        127, 10
-framer              ``frm_ready``                500      470     330   175   126       41        43, 6
-symbol strobe       ``sym_strobe``               550      420     202   81    131       49        105, 11
-core reset          ``rst_n``                    550      420     257   126   161       77        52, 41
-register ring       ``ring_rst_n``,              4000     5700    504   278   36        22        5134, 21
+DDC                 ``ddc_valid``, ``ddc_data``  400      570     319   144   153       66        133, 28
+bin return          ``fft_bin_*`` inputs         450      520     351   151   140       58        48, 21
+framer              ``frm_ready``                500      470     302   169   110       53        69, 15
+symbol strobe       ``sym_strobe``               550      420     207   101   139       69        100, 31
+core reset          ``rst_n``                    550      420     256   128   164       72        48, 34
+register ring       ``ring_rst_n``,              4000     5700    478   260   39        25        5153, 25
                     ``ring_in_*``
-scan, ``clk``       ``scan_in[14:0]``            550      420     287   141   75        51        20, 19
-scan, ``ring_clk``  ``scan_in[15]``              550      9150    259   121   184       84        8839, 80
+scan, ``clk``       ``scan_in[14:0]``            550      420     284   142   128       55        21, 17
+scan, ``ring_clk``  ``scan_in[15]``              550      9150    249   115   175       78        8845, 77
 ==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
 
 Outputs, in ps:
@@ -207,23 +212,30 @@ Outputs, in ps:
 interface           ports                    outside  left    used  used  SDC slack
                                              delay    inside  SS    FF    SS, FF
 ==================  =======================  =======  ======  ====  ====  ===========
-FFT samples         ``fft_out_*``            450      520     220   107   298, 57
-bin return          ``fft_bin_ready``        450      520     211   108   307, 87
-framer              ``frm_*`` outputs        500      470     190   109   280, 37
-register ring       ``ring_out_*``           4000     5700    229   116   5457, 71
-scan, ``clk``       ``scan_out[14:0]``       550      420     276   186   136, 65
-scan, ``ring_clk``  ``scan_out[15]``         550      9150    137   73    8973, 77
+FFT samples         ``fft_out_*``            450      520     182   87    337, 46
+bin return          ``fft_bin_ready``        450      520     198   106   320, 85
+framer              ``frm_*`` outputs        500      470     177   90    292, 22
+register ring       ``ring_out_*``           4000     5700    226   112   5463, 69
+scan, ``clk``       ``scan_out[14:0]``       550      420     255   163   139, 60
+scan, ``ring_clk``  ``scan_out[15]``         550      9150    135   72    8981, 71
 ==================  =======================  =======  ======  ====  ====  ===========
 
-In the models the framer's ``frm_ready`` uses the largest share of its inside
-time, 330 of 470 ps at SS, and it has the least hold slack at FF in the SDC
-timing, 6 ps. Sign-off's worst hold at FF is +5.5 ps in r17, on the path
-from ``frm_ready`` to the framer's skid register. Between registers it was
-+7.1 ps in bare OpenSTA on r15's views (the database that r14 repeats), and
-that measurement was not repeated on r17's views.
+In the models the scan inputs on ``clk`` and the bin return use the largest
+shares of their inside time, 284 of 420 ps and 351 of 520 ps at SS. The framer's
+``frm_ready`` has the least hold slack at FF in the SDC timing, 15 ps. Sign-off's
+worst hold at FF is +4.4 ps in r19, between two registers of stream 2's half-band
+filter (``even_line[757]`` to ``pre_a[22]``). Hold between registers at FF was
+also measured in bare OpenSTA on release 2.0's views, with the clock port driven
+by the SDC's ``BUFx4_ASAP7_75t_L`` and by a ``BUFx16f_ASAP7_75t_L``, and it is
++4.4 ps on the same path with either driver. r15 measured +7.1 ps on an earlier
+route. In the same sessions the path from ``frm_ready`` to the framer's skid
+register has +15.1 ps with the ``BUFx4`` and +24.4 ps with the ``BUFx16f``.
+Flat timing of a chip has read hold inside a block 4 to 6 ps worse than the
+block alone, which is as much as this margin, so the chip's flat timing must
+check hold inside the block at FF. It was not run here.
 The models show larger hold margins than the SDC timing because they have no
 derates. The slowest input is ``scan_en``, whose
-paths need 826 ps after the mean arrival at SS. The flow gives them five
+paths need 804 ps after the mean arrival at SS. The flow gives them five
 core cycles, and the stand-alone SDCs hold ``scan_en`` constant in each mode (see
 Scan).
 
@@ -281,21 +293,19 @@ clock net, with their ends moved by up to 48 flops towards the port registers'
 clock; chain 15 shifts on ``ring_clk``. ``uplink_dfe.chains`` lists each chain
 with its first and last flop, and the netlist carries the order.
 
-=======  ============  ======  =================================
-chains   clock         flops   ``scan_out`` against ``scan_in``
-=======  ============  ======  =================================
-0        ``clk``       1,193   inverted
-1        ``clk``       1,173   inverted
-2        ``clk``       1,246   same polarity
-3        ``clk``       1,209   inverted
-4        ``clk``       1,199   inverted
-5        ``clk``       1,204   same polarity
-6        ``clk``       1,243   inverted
-7        ``clk``       1,129   inverted
-8        ``clk``       1,239   inverted
-9 to 14  ``clk``       1,203   inverted
-15       ``ring_clk``  64      same polarity
-=======  ============  ======  =================================
+=========  ============  ======  =================================
+chains     clock         flops   ``scan_out`` against ``scan_in``
+=========  ============  ======  =================================
+0 and 1    ``clk``       1,204   same polarity
+2          ``clk``       1,242   same polarity
+3          ``clk``       1,166   same polarity
+4 to 7     ``clk``       1,204   same polarity
+8 to 10    ``clk``       1,203   inverted
+11         ``clk``       1,212   same polarity
+12         ``clk``       1,194   same polarity
+13 and 14  ``clk``       1,203   inverted
+15         ``ring_clk``  64      same polarity
+=========  ============  ======  =================================
 
 The scan flop (SDFH) has only an inverting output, so each flop inverts the bit
 that it passes on, and a chain of odd length returns the pattern inverted. The
@@ -315,7 +325,7 @@ Shift mode is ``scan_en`` at 1 with both clocks at up to 200 MHz, as
 The five-cycle rule holds for every change of ``scan_en``: no edge of ``clk`` or
 ``ring_clk`` may come within five core cycles (5 ns) after it, and ``scan_en`` must
 not change again in that time. The flow times ``scan_en`` paths as five core
-cycles long, and they need 826 ps at SS, more than one cycle. The stand-alone SDCs
+cycles long, and they need 804 ps at SS, more than one cycle. The stand-alone SDCs
 hold ``scan_en`` constant in each mode, so the chip's own SDC must carry that
 exception for the path from its scan controller, and the tester must keep the
 rule. Only the scan shift simulation checks it here.
@@ -324,19 +334,19 @@ Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, 21 of each, 0.544 um
-wide and vertical, from y = 2.151 to 187.389 um. Each net's straps are 10.8 um
+wide and vertical, from y = 2.151 to 185.769 um. Each net's straps are 10.8 um
 apart, and each ``VDD`` strap lies 0.64 um east of a ``VSS`` strap, from x = 2.888 um
 (``VSS``) to 220.072 um (``VDD``). The block routes nothing above M7.
 
 The chip grid on M8 and M9 must drop vias onto every one of the 42 straps.
-Sign-off feeds each net over its M7 pins, and found a static drop of 0.83% on
-``VDD`` (5.8 mV of 0.7 V) and 0.69% on ``VSS`` at the sustained workload in r17,
+Sign-off feeds each net over its M7 pins, and found a static drop of 0.41% on
+``VDD`` (2.9 mV of 0.7 V) and 0.38% on ``VSS`` at the sustained workload in r19,
 against a limit of 3% per rail. The drop of the chip grid down to the straps comes on top of
 that and is the chip's to budget. Inside the block the M1 and M2 rails of each row
 are joined by one V1 cut every 0.54 um. Release 1.2 (r14) had a cut every 36 nm
 and a drop of 0.66% on ``VDD`` and 0.64% on ``VSS``.
 
-At the sustained workload the block draws 50.1 mW at TT (r17 sign-off, the
+At the sustained workload the block draws 50.0 mW at TT (r19 sign-off, the
 workload simulated on the final netlist with extracted parasitics, 100% of pins
 annotated), of which 13.0 mW are the six SRAMs, 9.8 mW the clock network and
 0.9 mW leakage. The SRAM share
