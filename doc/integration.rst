@@ -14,16 +14,16 @@ the specification.
 
 Every figure here is from run r19, the release run of 2.0 (commit 8efcbba): the
 frozen RTL (6b158c6) taken to GDS by ``make signoff`` in a clean clone with an
-empty build, with the views that its ``make views`` wrote, read by ``make
-views-report`` (one corner per session) unless a figure names sign-off or an
-earlier run. ``make signoff`` ended ``SIGNOFF PASS`` with 28 checks, and every one
-of our own scripts passes, including the utilization check at 56.00%.
+empty build, with the views that its ``make views`` wrote, read by
+``make views-report`` (one corner per session) unless a figure names sign-off or
+an earlier run. ``make signoff`` ended ``SIGNOFF PASS`` with 28 checks, and every
+one of our own scripts passes, including the utilization check at 56.00%.
 ``signoff run --release`` on the same database ended ``SIGNOFF PASS`` with 29
-checks, so the block is signed off. Release 1.3 can still be built from its commit 3483da9, and
-its notes are in the git history. The README lists what is still open. The
-Liberty models of releases 1.0 and 1.1 counted the SDC's input driver into every
-arc, which made hold at the block's inputs look up to 16 ps better than it is, so
-they must not be used.
+checks, so the block is signed off. Release 1.3 can still be built from its
+commit 3483da9, and its notes are in the git history. The README lists what is
+still open. The Liberty models of releases 1.0 and 1.1 counted the SDC's input
+driver into every arc, which made hold at the block's inputs look up to 16 ps
+better than it is, so they must not be used.
 
 Views
 -----
