@@ -3,9 +3,10 @@ Guanabana-DFE integration notes
 
 ``uplink_dfe`` is one flat hard block with six SRAM macros inside, placed once on
 the chip. Its die is 224.478 by 187.920 um, a core of 220.158 by 183.600 um with a
-margin of 2.16 um on every side. Release 2.0 changes the outline from release
-1.3's die of 225.774 by 189.540 um, so the chip floorplan must take release 2.0's
-LEF abstract. DDC samples enter on the west edge and filtered samples leave north
+margin of 2.16 um on every side, and the LEF gives it as
+``SIZE 224.478 BY 187.92``. Release 2.0 changes the outline from release 1.3's
+die of 225.774 by 189.540 um, so the chip floorplan must take release 2.0's LEF
+abstract. DDC samples enter on the west edge and filtered samples leave north
 to the FFT. The FFT's bins come back on the north edge, and compressed PRBs leave
 east to the framer. The clocks, the resets, the register ring and the scan ports
 are on the south edge. The ports, registers and behaviour are specified in the
