@@ -147,8 +147,18 @@ and ran out of its eight rounds with the deviation still falling (79.6 ps in
 round 0, 47.5 ps in round 7 by its own timing). By sign-off's timing the register
 furthest out is an early one, ``even_line[161]`` of stream 0, at 645.9 ps
 against the mean of 693.3 ps, while the ECO's last report had every register
-within -33.8 to +42.2 ps of its mean. That 14 ps between the two timers for one
-register was not explained here. It passes, with 2.5 ps to spare.
+within -33.8 to +42.2 ps of its mean. The two measure different arrivals. The
+ECO takes each register's late (derated) arrival at SS, and sign-off the
+midpoint of its early and late arrivals. For ``even_line[161]`` OpenSTA on
+r19's final database and SPEF at SS gives 602.5 ps early and 689.2 ps late, so
+its midpoint (645.9 ps, sign-off's figure) lies 43.3 ps below its late arrival,
+while the port registers' mean midpoint (693.3 ps) lies about 30 ps below
+their mean late arrival (about 723 ps by the ECO's last report). The wider
+early-to-late spread of this register's clock path puts it 14 ps further out by
+sign-off's measure than by the ECO's. Port skew passes, with 2.5 ps to spare.
+An ECO that measured the midpoint, as sign-off does, and that was not cut off
+after eight rounds would have kept more margin; neither change was made after
+r19, so the release's flow is the one that passed.
 
 Static IR drop halved. The worst point moved from an SRAM column's edge (x =
 186.8 um in r17) to a clock buffer in the west part (x = 64.5 um), and the
@@ -161,5 +171,5 @@ Not run or not checked
 - No flat timing of a chip with these views was run.
 - The route was not repeated on another machine; r19 and r18 repeat each other
   through global routing on this one.
-- The difference between the ECO's and sign-off's port-register arrivals was
-  not analysed.
+- The ECO was not changed to measure port skew as sign-off does, so the
+  margin at SS stays 2.5 ps in this release.

@@ -174,9 +174,12 @@ Known weaknesses:
   on them has setup slack to spare.
 - Port skew at SS is 47.5 ps against the 50 ps limit in r19 (r17: 33.1 ps). The
   ECO's port-skew loop stopped at its limit of eight rounds while the
-  deviation was still falling, and for the register furthest out (stream 0's
-  `even_line[161]`, early) sign-off's deviation is 14 ps larger than the
-  ECO's own timing gave; that difference was not explained.
+  deviation was still falling, and it measures each register's late arrival
+  where sign-off measures the midpoint of early and late. The register furthest
+  out (stream 0's `even_line[161]`, early) has a wide early-to-late spread
+  (602.5 to 689.2 ps), so sign-off puts it 14 ps further from the mean than
+  the ECO saw (`runs/r19_release_2_0.rst`). The ECO was not changed after the
+  release run.
 - The clock tree of r19 arrives about 50 ps later than r17's (693.3 against
   643.9 ps mean at the port registers at SS), because its stream-gate subtrees
   took one more delay buffer at the new placement.
