@@ -413,7 +413,11 @@ all, and the larger of the two heights is used. The height is rounded up to an
 even number of 0.27 um rows, 183.600 um (680 rows), and the width of 40,414 /
 183.6 = 220.12 um up to the 0.054 um site, 220.158 um. This core of 40,421 um2
 has an aspect of 1.199, inside the specification's 1:1 to 1.4:1, and a
-utilization of 55.99%. The die adds a margin of 2.16 um on each side, which makes
+utilization of 55.99%. Both of our utilization checks, the floorplan check in CI
+and the sign-off script, hold the design to 56% within half a point. Rounding the
+core up to whole row pairs and sites lowers the figure by at most about 0.2
+points at this size, so half a point passes any correctly sized core and fails a
+setting of 55% or 57%. The die adds a margin of 2.16 um on each side, which makes
 it 224.478 by 187.920 um. The register clones that placement adds, the fanout
 trees, the clock tree and the repair buffers come on top of the 56%.
 

@@ -2,6 +2,9 @@
 
 # floorplan: standard cells and SRAMs over the core
 export CORE_UTILIZATION = 56
+# Both utilization checks hold the design to 56% within half a point, the rounding of the core to
+# whole row pairs and sites (at most about 0.2 points at this size) with room to spare.
+export UTILIZATION_TOLERANCE = 0.5
 export CORE_ASPECT_RATIO = 1.2
 export CORE_MARGIN = 2.16
 # Outline of the frozen RTL (commit 6b158c6), sized as floorplan.tcl sizes it: 14,205 um2 of cells

@@ -16,9 +16,11 @@ proc area_um2 {box dbu} {
 }
 
 # utilization at floorplan: standard cells (with their scan flops, without taps) and SRAMs over the
-# core, 56% +-1
+# core
+set tolerance $::env(UTILIZATION_TOLERANCE)
 set setting $::env(CORE_UTILIZATION)
-result [expr {abs($setting - 56) <= 1}] "utilization setting" "CORE_UTILIZATION = $setting (target 56 +-1)"
+result [expr {abs($setting - 56) <= $tolerance}] "utilization setting" \
+    "CORE_UTILIZATION = $setting (target 56 +-$tolerance)"
 
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan
@@ -32,7 +34,8 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [area_um2 [$inst getBBox] $dbu]}]
 }
 set utilization [expr {100.0 * $used / [area_um2 [$block getCoreArea] $dbu]}]
-result [expr {abs($utilization - 56) <= 1}] "utilization" [format "%.2f%% at floorplan (target 56 +-1)" $utilization]
+result [expr {abs($utilization - 56) <= $tolerance}] "utilization" \
+    [format "%.2f%% at floorplan (target 56 +-%s)" $utilization $tolerance]
 
 # the placed design from here on
 read_db $placed

@@ -28,10 +28,8 @@ set height [expr {double([$core dy]) / $dbu}]
 note "core" [format "%.3f x %.3f um, %.0f um2" $width $height [expr {$width * $height}]]
 note "area" [format "%d cells %.0f um2, %d SRAMs %.0f um2" $cells $cell_area $macros $macro_area]
 
-# The floorplan step rounds the core up to whole row pairs and sites, which lowers the
-# utilization by at most about 0.2 points at this size, so half a point covers it.
 set target 56.0
-set tolerance 0.5
+set tolerance $::env(UTILIZATION_TOLERANCE)
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 result [expr {abs($utilization - $target) <= $tolerance}] "utilization" \
     [format "%.2f%% (target %.0f%% +-%.1f)" $utilization $target $tolerance]
