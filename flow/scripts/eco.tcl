@@ -9,7 +9,9 @@
 # Three repairs, in this order, each against SS, TT and FF timing on the extracted wires:
 #  1. slew: a driver whose load sees more than ECO_SLEW_SHARE of the slew limit is made faster;
 #  2. port skew: the clock driver of a clk port register further than ECO_PORT_SKEW_PS from the
-#     port registers' mean arrival at SS is made slower (early register) or faster (late one);
+#     mean clock arrival of all clk registers at SS, TT or FF, each register's arrival taken midway
+#     between its early and late arrival as sign-off takes it, is made slower (early register) or
+#     faster (late one), round after round while the worst deviation falls;
 #  3. hold: on every path with less than ECO_HOLD_MARGIN_PS of hold slack, one data cell is made
 #     slower, the one with the most setup slack, and only where that slack is at least
 #     ECO_SETUP_GUARD_PS.
@@ -29,7 +31,8 @@ proc setting {name default} {
     return $default
 }
 set slew_share [setting ECO_SLEW_SHARE 0.9]
-set port_skew_ps [setting ECO_PORT_SKEW_PS 35]
+# 30 ps keeps sign-off's figure 10 ps under a release's 40 (r19's route: 29.1 ps; with 35, 32.3)
+set port_skew_ps [setting ECO_PORT_SKEW_PS 30]
 # The ECO's FF hold has come out up to 2.1 ps above sign-off's (r09: +3.0 against +0.9 ps), and
 # hold inside a block has read 4 to 6 ps worse in a chip's flat timing than in the block alone, so
 # the margin covers both: 2.1 plus 6 ps, rounded up. On r13's route a margin of 10 ps took sign-off's
@@ -96,7 +99,7 @@ proc source_procs {file names} {
         uplevel #0 $body
     }
 }
-source_procs [file join [file dirname [info script]] cts.tcl] {port_registers timer_pin clock_arrival}
+source_procs [file join [file dirname [info script]] cts.tcl] {port_registers timer_pin}
 
 # Worst slack at one corner, in ps
 proc corner_slack {corner min_max} {
@@ -151,7 +154,7 @@ proc flavour {master} {
     return $suffix
 }
 # Swaps an instance one flavour slower (step -1) or faster (step 1); false where there is none.
-array set swaps {slew 0 port_skew 0 hold 0 hold_undone 0}
+array set swaps {slew 0 port_skew 0 port_skew_undone 0 hold 0 hold_undone 0}
 proc swap {inst step kind} {
     set master [$inst getMaster]
     set suffix [flavour $master]
@@ -229,20 +232,89 @@ foreach port [$block getBTerms] {
     }
 }
 puts "port registers of clk: [dict size $port_regs]"
-# Arrivals at SS, the latest corner, and each register's deviation from their mean
-proc port_deviations {registers} {
-    # The arrivals are read from the timer's paths, which a search brings up to date after swaps.
-    corner_slack slow max
-    set arrivals {}
-    foreach {name register} $registers {
-        dict set arrivals $name [clock_arrival [timer_pin $register CLK]]
+# Sign-off holds each port register to the mean clock arrival of all the clock's registers, not of
+# the port registers alone (r19's ECO result at SS: 693.3 ps against the port registers' 680.7 ps),
+# so the mean is taken over the clock pins of every register but the SRAMs and the clock gates.
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend clock_pins $pin
     }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+}
+# Rise arrival of clk at a clock pin by corner, in ps, as sign-off takes it: midway between the
+# earliest early (min) and the latest late (max) arrival, each with the SDC's derates. A path's tag
+# names its corner and clock ("4 slow ^max clk ^ (clock prop) ..."); ring_clk's pins give none.
+proc clock_midpoints {pin} {
+    set times {}
+    foreach side {min max} {
+        foreach vertex [$pin vertices] {
+            set paths [$vertex path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> corner]} {
+                    continue
+                }
+                set arrival [expr {[$path arrival] * 1e12}]
+                if {![dict exists $times $corner $side]} {
+                    dict set times $corner $side $arrival
+                } else {
+                    dict set times $corner $side \
+                        [tcl::mathfunc::$side $arrival [dict get $times $corner $side]]
+                }
+            }
+            $paths finish
+        }
+    }
+    set midpoints {}
+    dict for {corner sides} $times {
+        dict set midpoints $corner [expr {([dict get $sides min] + [dict get $sides max]) / 2}]
+    }
+    return $midpoints
+}
+# Each port register's deviation from the mean at each corner: {register {corner deviation ...} ...}
+proc port_deviations {registers} {
+    # The arrivals are read from the timer's paths, which a search of each side brings up to date
+    # after swaps.
+    corner_slack slow max
+    corner_slack slow min
+    set all {}
+    foreach pin $::clock_pins {
+        dict for {corner time} [clock_midpoints $pin] {
+            dict lappend all $corner $time
+        }
+    }
+    set means {}
+    dict for {corner times} $all {
+        dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
     set deviations {}
-    dict for {name arrival} $arrivals {
-        dict set deviations $name [expr {$arrival - $mean}]
+    foreach {name register} $registers {
+        set midpoints [clock_midpoints [timer_pin $register CLK]]
+        foreach corner $::corners {
+            dict set deviations $name $corner \
+                [expr {[dict get $midpoints $corner] - [dict get $means $corner]}]
+        }
     }
     return $deviations
+}
+# The lowest and highest deviation of a port register over the corners
+proc deviation_range {deviations name} {
+    set values [dict values [dict get $deviations $name]]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+# Each corner's lowest and highest deviation, and the worst |deviation| over all corners
+proc deviation_figures {deviations} {
+    set figures {}
+    set worst 0.0
+    foreach corner $::corners {
+        set values [lmap {name by_corner} $deviations {dict get $by_corner $corner}]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        lappend figures [format "%s %.1f to %.1f" $corner $low $high]
+        set worst [expr {max($worst, -$low, $high)}]
+    }
+    return [list [join $figures ", "] $worst]
 }
 # The clock cells ahead of a register, nearest first, up to the clock port
 proc clock_drivers {register} {
@@ -292,43 +364,79 @@ proc clock_subtree_ports {inst} {
     }
     return $found
 }
-# Each port register outside the tolerance moves by the nearest clock cell ahead of it that has a
-# slower (early register) or faster (late register) flavour left and whose other port registers
-# all lie on the same side of the mean, ECO_PORT_STEP_PS from the far edge of the tolerance.
+# Each port register further than the tolerance from the mean at some corner moves by the nearest
+# clock cell ahead of it that has a slower (early register) or faster (late register) flavour left
+# and whose other port registers all lie on the same side of the mean at every corner,
+# ECO_PORT_STEP_PS from the far edge of the tolerance. SS is not enough: late registers lie
+# furthest out at FF (r19's ECO result: g_queue[2]'s mem_addr_q[6] 26.9 ps at SS, 30.2 ps at FF),
+# and on r19's route the last round of swaps at 30 ps was for a register outside at FF alone.
+# A register that is out early at one corner and late at another stays as it is.
+# The rounds go on while the worst deviation over the corners falls (r19 stopped at a fixed eight
+# rounds, still falling by 4 to 6 ps a round); a round that leaves it worse than the round before
+# is taken back. ECO_PORT_ROUNDS only caps a loop that keeps gaining.
 set port_step_ps [setting ECO_PORT_STEP_PS 10]
-for {set round 0} {$round < 8} {incr round} {
+set port_rounds [setting ECO_PORT_ROUNDS 30]
+set best ""
+for {set round 0} {true} {incr round} {
     set deviations [port_deviations $port_regs]
-    set values [dict values $deviations]
-    puts [format "port skew round %d: deviations %.1f to %.1f ps" $round \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    lassign [deviation_figures $deviations] figures worst
+    puts [format "port skew round %d: deviations %s ps, worst %.1f ps" $round $figures $worst]
+    if {$best ne "" && $worst >= $best} {
+        if {$worst > $best} {
+            dict for {name change} $changed {
+                swap {*}$change port_skew_undone
+            }
+            puts [format "port skew: round %d left the worst deviation at %.1f ps against %.1f ps,\
+                and its %d swaps are taken back" [expr {$round - 1}] $worst $best [dict size $changed]]
+        } else {
+            puts "port skew: round [expr {$round - 1}] left the worst deviation where it was"
+        }
+        break
+    }
+    set best $worst
+    if {$round == $port_rounds} {
+        puts "port skew: stopped after ECO_PORT_ROUNDS ($port_rounds) rounds, still falling"
+        break
+    }
+    # Each swapped cell with the step that undoes it
     set changed {}
-    dict for {name deviation} $deviations {
-        if {abs($deviation) <= $port_skew_ps} {
+    foreach name [dict keys $deviations] {
+        lassign [deviation_range $deviations $name] low high
+        set early [expr {$low < -$port_skew_ps}]
+        set late [expr {$high > $port_skew_ps}]
+        if {$early == $late} {
             continue
         }
-        set step [expr {$deviation < 0 ? -1 : 1}]
+        set step [expr {$early ? -1 : 1}]
         foreach inst [clock_drivers [dict get $port_regs $name]] {
             if {[dict exists $changed [$inst getName]]} {
                 break
             }
-            set group [lmap member [clock_subtree_ports $inst] {dict get $deviations $member}]
-            if {($step < 0 && [tcl::mathfunc::max {*}$group] + $port_step_ps > $port_skew_ps)
-                    || ($step > 0 && [tcl::mathfunc::min {*}$group] - $port_step_ps < -$port_skew_ps)} {
+            set lows {}
+            set highs {}
+            foreach member [clock_subtree_ports $inst] {
+                lassign [deviation_range $deviations $member] member_low member_high
+                lappend lows $member_low
+                lappend highs $member_high
+            }
+            if {($step < 0 && [tcl::mathfunc::max {*}$highs] + $port_step_ps > $port_skew_ps)
+                    || ($step > 0 && [tcl::mathfunc::min {*}$lows] - $port_step_ps < -$port_skew_ps)} {
                 break
             }
             if {[swap $inst $step port_skew]} {
-                dict set changed [$inst getName] 1
+                dict set changed [$inst getName] [list $inst [expr {-$step}]]
                 break
             }
         }
     }
     if {[dict size $changed] == 0} {
+        puts "port skew: no register outside [format %.1f $port_skew_ps] ps has a clock cell left to swap"
         break
     }
 }
 
-# The port budgets count from the register nearest the port registers' mean arrival, which the
-# SDC picks when it is read; after the moves above that register may no longer be the nearest
+# The port budgets count from the register nearest the mean clock arrival of clk's registers, which
+# the SDC picks when it is read; after the moves above that register may no longer be the nearest
 # (r09's first ECO kept it and saw frm_ready's hold paths 6.5 ps better than sign-off), so the SDC
 # is read again.
 read_eco_constraints
@@ -434,11 +542,10 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
 
 # --- result ----------------------------------------------------------------------------------
 set_max_transition $slew_limit_ps [current_design]
-puts "swaps: slew $swaps(slew), port skew $swaps(port_skew), hold $swaps(hold)\
-    ($swaps(hold_undone) of them taken back for slew)"
-set deviations [port_deviations $port_regs]
-puts [format "port registers at SS: deviations %.1f to %.1f ps from the mean" \
-    [tcl::mathfunc::min {*}[dict values $deviations]] [tcl::mathfunc::max {*}[dict values $deviations]]]
+puts "swaps: slew $swaps(slew), port skew $swaps(port_skew) ($swaps(port_skew_undone) of them taken\
+    back), hold $swaps(hold) ($swaps(hold_undone) of them taken back for slew)"
+lassign [deviation_figures [port_deviations $port_regs]] figures worst
+puts [format "port registers: deviations %s ps from the mean, worst %.1f ps" $figures $worst]
 report_state "after the ECO"
 foreach corner $corners {
     set left [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
