@@ -532,60 +532,138 @@ cycle ahead of the multiply.
 Clocking
 --------
 
-``clk`` enters at the centre of the south edge. One tree serves the core, with
-each stream's clock gate at the root of its band's subtree and each SRAM column's
-gate in its channel. ``ring_clk`` has its own small tree in the south, around the
-ring node, built by TritonCTS alone.
+``clk`` enters at the centre of the south edge and drives one tree, which our own
+script builds from the floorplan. Every register of ``clk`` is seven cells from
+the pin, with at most one delay buffer added on the way. ``ring_clk`` has its own small
+tree in the south, around the ring node, built by TritonCTS alone.
 
-The top of the ``clk`` tree is built by our own script from the floorplan. A root
-buffer sits at the pin and drives one buffer at the centre of the core, which
-drives the three stream gates and two hubs. Each hub drives up to eight region
-drivers. The clock sinks outside the stream gates are split into regions of the
-floorplan (the west part, the gap east of each SRAM column, the strip along the
-east edge and the rows above the columns), and a region wider than 80 um is halved
-by location while it holds at least 300 sinks. The port registers of each
-interface (DDC, FFT, framer, symbol strobe and reset) form regions of their own,
-halved down to 80 um whatever their size since they line the edges, so that the
-chip sees one clock arrival at every interface. A clock gate that synthesis made
-for port registers alone (the framer's output word, 145 registers) is a subtree
-root of its own beside the region drivers. TritonCTS then builds
-the subtree below each region driver and gate, with leaf clusters of at most 20
-sinks within 40 um, so no clock net drives more than 24 loads. The clock wires are
-estimated with the RC of M5, where the trunks run.
+The sinks of ``clk`` fall into domains by the clock gate ahead of them. The counts
+are those of the frozen RTL's placement (run r18):
 
-The regions differ in size and in the clock gates inside them, so their subtrees
-differ in delay. The script measures the mean clock arrival of the registers below
-every region driver and gate at the root of a subtree with the timer, and puts delay buffers (BUFx4,
-about 20 ps each at SS) in front of the early ones, up to three rounds, until all
-means lie within one buffer delay of the latest. A clock buffer whose registers
-see more than 55 ps of slew at SS is then swapped for the next larger one, since
-the limit is 60 ps at every corner and TritonCTS's leaf clusters leave a few long
-leaf wires. We build the top ourselves
-because TritonCTS, given the whole tree, drove the strip along the east edge from
-a buffer in the west part over 100 um of wire and left the ungated registers up
-to 150 ps apart.
+=======================================================  =========  ==========
+domain                                                   gates      registers
+=======================================================  =========  ==========
+``clk`` directly                                         \-         3,458
+the three stream gates, directly                         3          5,289
+gates made by synthesis inside the streams               36         4,254
+gates made by synthesis on ``clk``                       116        5,052
+all registers                                                       18,053
+=======================================================  =========  ==========
+
+The largest gate inside each stream enables the 1,152 registers of the filter's
+even delay line, which shift once a beat. The six SRAMs hang on the three SRAM
+column gates.
+
+Levels
+~~~~~~
+
+The tree has these levels, from the pin down:
+
+=========  ===========================================  =======  ==============================
+level      cells                                        count    each drives
+=========  ===========================================  =======  ==============================
+root       ``BUFx16f`` at the pin                       1        the centre buffer
+H-tree     ``BUFx16f`` at the centre of the core and    1, 4,    the four or two buffers of
+           of each box of the two levels below it       16       the next level
+taps       ``BUFx16f`` at the centres of 32 boxes of    32       the branch nodes in its box
+           27.5 by 45.9 um (``BUFx8`` with 4 or
+           fewer loads)
+branch     copies of the stream gates, copies of the    345      up to 5 leaf drivers (a gate)
+           gates on ``clk`` with more than 24                    or 8 (a buffer) within 60 um
+           registers, and ``BUFx8`` buffers
+leaf       ``BUFx3``, ``BUFx4f`` or ``BUFx6f`` buffers,  1,282    up to 8, 16 or 24 registers
+           copies of the gates inside the streams                within 40 um
+           (``ICGx3`` to ``ICGx5``), and the small
+           gates on ``clk``
+=========  ===========================================  =======  ==============================
+
+The H-tree splits the core into four boxes, each of those into four, and each of
+those in two along its longer side. A buffer sits at the centre of every box, so
+the children of each buffer lie at equal distances from it, and its taps are
+spread evenly over the core whatever lies under them. A tap whose box holds no
+branch node is removed. The counts in the table are those of trial r20.
+
+The tree is built from the registers up. The registers of each domain are split
+by location into leaves of at most 24 registers (the fanout limit) within 40 um of
+half perimeter. The leaves of each stream are then grouped under copies of the
+stream's gate, and the ungated leaves under branch buffers, again by location.
+Each branch node joins the tap of the box that holds it. A register behind a
+stream gate and a gate from synthesis thus sees the stream gate's copy at the
+branch level and the other gate's copy at the leaf, and an ungated register sees
+two buffers, so every register is two cells below its tap.
+
+A gate from synthesis on ``clk`` that gates more registers than a leaf holds goes
+to the branch level instead, with leaf buffers below it. Those buffers then stop
+while the gate is off, and only a few copies of the gate see every clock edge. A
+copy of a gate at the leaf level costs its 2.3 fF clock pin and the power of its
+latch on every edge, whether it is on or not. In trial r20's first tree, with
+every gate from synthesis copied to the leaves, 584 leaf gates drew 1.0 mW at the
+workload and put 1.3 pF of clock pins on the branch level. The gates inside the streams stay at the leaves,
+because their stream's gate takes the branch level.
+
+A copy of a gate has the original's enable and scan enable. The original's
+enable pin is replaced by a buffer that drives one buffer for each group of up to
+twelve copies, so the logic that makes the enable keeps its load count and no net
+exceeds 24 loads. The same is done for the scan enable. The equivalence check
+proves the copies as clock enables, and the stream gates stay one per stream in
+the RTL, as the specification requires.
+
+The port registers of each interface (DDC, FFT, framer, symbol strobe and reset)
+get leaves and branch nodes of their own, so that the ECO can move them without
+moving other registers.
+
+Balance and insertion
+~~~~~~~~~~~~~~~~~~~~~
+
+The H-tree's wires match, but its taps differ in load, from 2 to 17 branch nodes
+in trial r20. The script measures the mean clock arrival of the registers below
+each tap with the timer and puts delay buffers (``BUFx4``, about 30 ps each at SS)
+in front of the early taps, up to three rounds, until all means lie within one
+buffer delay of the latest. The step is measured on the buffers of the first
+round. Trial r20 needed 8 delay buffers. The leaf drivers are sized by their
+registers, ``BUFx3`` for up to 8, ``BUFx4f`` for up to 16 and ``BUFx6f`` for up
+to 24, so that a small leaf is about as slow as a full one (about 40 ps at SS). A
+clock buffer or gate whose registers see more than 55 ps of slew at SS is then
+swapped for the next larger size, up to three rounds, since the limit is 60 ps at
+every corner.
+
+The insertion follows from the levels. With placement-estimated wires at SS, the
+trunk brings the clock to the taps at about 230 ps: 33 ps at the root, 26 ps of
+wire to the centre, and about 40 ps of cell and wire at each H-tree level and at
+the tap. The branch and leaf levels add about 40 ps each, and the wires below the
+taps about 20 ps, so the registers see about 350 ps. The clock-tree report, which
+estimates clock wires with the platform's M1 to M3 resistance instead of M5's,
+gives trial r20 a mean of 436 ps at SS and 307 ps at FF.
+
+The tree it replaces delayed every subtree to the deepest one, a stream gate's,
+which had a gate from synthesis and up to six levels of TritonCTS buffers below
+it. The others were padded with delay strings, 383 delay buffers in all, and the
+mean arrival was 693 ps at SS (release 2.0, run r19).
+
+SRAM clocks
+~~~~~~~~~~~
 
 The SRAM clock pins are clocked early. The reason is the SRAM's 50 ps hold time.
 With its typical-only view derated by 10% that is 55 ps, plus 8 ps of hold
 uncertainty, while the fastest SDFH clock-to-QN at FF is about 27 to 35 ps.
 Clocked together, every SRAM input would miss hold by about 30 to 35 ps, and
 fixing that with delay cells would take about three buffers on each of 138 inputs
-per SRAM, or some 2,500 buffers in the channels. After the tree is built, the flow
-therefore moves each column gate's clock input to the free-running ``clk`` net
-within 40 um that clocks its SRAMs nearest 80 ps at SS ahead of the earliest
-register that drives them. The five nearest nets by estimate are each tried with
-the timer, beside the net where TritonCTS put the gate, because the estimate
-leaves out the slower edge at the gate and the load that it adds, and missed the
-lead by up to 95 ps in r08. A lead short of 80 ps counts three times as much as a
-longer one, since a short lead costs hold buffers and a long one only write-path
-time that the registers beside the pins do not need. The lead shrinks at FF, where the tree is faster: with 60 ps, r06
-kept about 20 ps at FF, and r07's first tree left queue 1 16 ps behind, because
-its gate hung on a trunk net. With 80 ps and the trunk excluded, r07's tree leads
-by 25 to 140 ps at SS and 4 to 85 ps at FF (estimated wires), and hold repair adds
-delay on the SRAM inputs where the lead falls short. The paths into the SRAM lose
-that time, which they can afford because their registers sit next to the pins, and
-the read paths gain it after the SRAM's 218 ps clock-to-output. The SRAM figures
-here come from its typical-only view and are estimates.
+per SRAM, or some 2,500 buffers in the channels.
+
+Each SRAM has a gate of its own (``ICGx8DC``) beside its clock pin: the column gate
+for word 0 and a copy of it for word 1, since one gate would drive two 25 fF pins
+84 um apart. Each gate's clock input moves to the free-running net within 40 um
+that clocks its SRAM nearest 80 ps at SS ahead of the earliest register that
+drives it. The five nearest nets by estimate are each tried with the timer,
+beside the tap that the gate starts on, because the estimate leaves out the
+slower edge at the gate and the load that it adds, and missed the lead by up to
+95 ps in r08. A lead short of 80 ps counts three times as much as a longer one,
+since a short lead costs hold buffers and a long one only write-path time that
+the registers beside the pins do not need. The two nets at the top of the trunk
+are not tried, because their long wires would give the gate's clock pin over
+80 ps of slew. This step runs before the balance, which makes up for the load
+that a gate adds to a trunk net. The SRAM figures here come from its typical-only
+view and are estimates.
 
 Placement, repair and routing
 -----------------------------

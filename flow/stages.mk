@@ -45,15 +45,28 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# clock tree: trunk and region drivers of our own, leaf clusters within the fanout limit, clock wires
-# estimated on M5
+# clock tree: leaf drivers over at most 24 registers (the fanout limit) within 40 um, branch nodes
+# over at most 8 leaf drivers (5 for a gate) within 60 um, an H-tree of 32 taps, enable and scan
+# enable buffers of the gate copies; TritonCTS builds the ring_clk tree alone
+export CTS_LEAF_SINKS = 24
+export CTS_LEAF_SPAN = 40
+# leaf drivers for up to 8, 16 and 24 registers, about 40 ps each at SS
+export CTS_LEAF_BUFFERS = BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CTS_LEAF_GATES = ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+export CTS_BRANCH_LOADS = 8
+export CTS_BRANCH_GATE_LOADS = 5
+export CTS_BRANCH_SPAN = 60
+export CTS_BRANCH_BUFFER = BUFx8_ASAP7_75t_L
+export CTS_BRANCH_GATE = ICGx5_ASAP7_75t_L
 export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-export CTS_REGION_BUFFER = BUFx12f_ASAP7_75t_L
-export CTS_REGION_SPAN = 80
-export CTS_REGION_LEAST = 150
-export CTS_HUB_ROOTS = 8
+# one gate per SRAM, beside its 25 fF clock pin
+export CTS_SRAM_GATE = ICGx8DC_ASAP7_75t_L
+export CTS_TRUNK_SPLITS = 4 4 2
+# A tap with at most 4 branch nodes takes the branch buffer
+export CTS_TAP_SMALL = 4
+export CTS_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export CTS_DELAY_STEP = 20
+export CTS_DELAY_STEP = 35
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40

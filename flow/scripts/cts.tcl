@@ -1,6 +1,5 @@
-# Clock trees: clk from its pin at the south centre through a trunk of our own to one driver per
-# region of the floorplan and to the stream gates, with TritonCTS building the subtree under each;
-# ring_clk by TritonCTS alone; SRAM clocks moved ahead; then hold and setup repair
+# Clock trees: clk from its pin through a tree of our own, with every register two cells below the
+# branch level; ring_clk by TritonCTS; SRAM clocks moved ahead; then hold and setup repair
 source [file join [file dirname [info script]] stage.tcl]
 open_stage 3_5_detail_place
 set block [ord::get_db_block]
@@ -33,23 +32,6 @@ proc output_net {inst} {
     return NULL
 }
 
-# Halves a list of {item x y} by count, along its longer side, until each part spans at most span
-# (half perimeter, database units) or holds fewer than twice least.
-proc split_points {points span least} {
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $span || [llength $points] < 2 * $least} {
-        return [list $points]
-    }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $points]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_points [lrange $sorted 0 $half-1] $span $least] \
-        [split_points [lrange $sorted $half end] $span $least]]
-}
-
 proc mean_point {points} {
     set x 0
     set y 0
@@ -60,43 +42,111 @@ proc mean_point {points} {
     return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
+# Halves a list of {item x y} by count, along its longer side, until no part holds more than size
+# items or spans more than span (half perimeter, database units).
+proc split_count {points size {span ""}} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $size && ($span eq "" || $width + $height <= $span || [llength $points] == 1)} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_count [lrange $sorted 0 $half-1] $size $span] \
+        [split_count [lrange $sorted $half end] $size $span]]
+}
+
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# A copy of a clock gate at a point, on the same enable and scan enable, with a clock output net of
+# its own; returns the copy.
+proc copy_gate {gate name master x y} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+
+# The enable or scan enable pins of a gate and its copies get a buffer of their own where the gate's
+# pin was, driving one buffer per group of twelve nearby pins, so that the source net keeps its load
+# count and no net exceeds the fanout limit of 24.
+proc fan_out_pins {pins name} {
+    set block [ord::get_db_block]
+    set first [lindex $pins 0]
+    set source [$first getNet]
+    lassign [centre [$first getInst]] x y
+    foreach pin $pins {
+        $pin disconnect
+    }
+    set top [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ENABLE_BUFFER)] $name]
+    set top_net [odb::dbNet_create $block ${name}_net]
+    [$top findITerm A] connect $source
+    [$top findITerm Y] connect $top_net
+    $top setLocation $x $y
+    $top setPlacementStatus PLACED
+    set points [lmap pin $pins {list $pin {*}[centre [$pin getInst]]}]
+    set groups [split_count $points 12]
+    if {[llength $groups] == 1} {
+        foreach pin $pins {
+            $pin connect $top_net
+        }
+        return
+    }
+    set part 0
+    foreach group $groups {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ENABLE_BUFFER)] ${name}_$part]
+        set net [odb::dbNet_create $block ${name}_${part}_net]
+        [$buffer findITerm A] connect $top_net
+        [$buffer findITerm Y] connect $net
+        lassign [mean_point $group] gx gy
+        $buffer setLocation $gx $gy
+        $buffer setPlacementStatus PLACED
+        foreach point $group {
+            [lindex $point 0] connect $net
+        }
+        incr part
+    }
+}
+
+# A buffer left driving nothing goes, and so does each one before it that then drives nothing.
+proc remove_unloaded_buffers {net} {
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            return
+        }
+        set input_net [[$buffer findITerm A] getNet]
+        puts "removed [$buffer getName], which drove nothing"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $input_net
+    }
+}
+
 repair_clock_inverters
 
-# Regions
-# Each clk sink outside the stream gates belongs to one region of the floorplan: the west part,
-# each gap east of an SRAM column, and the rows above the columns. A region wider than the span is
-# halved by location. Each region gets one driver at the centre of its sinks, so that no subtree
-# stretches across an SRAM column; TritonCTS cannot place buffers over the SRAMs and otherwise
-# drives the framer strip from the west part.
-set column_edges {}
-set sram_top 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend column_edges [$box xMin]
-        set sram_top [expr {max($sram_top, [$box yMax])}]
-    }
-}
-set column_edges [lsort -unique -integer $column_edges]
-
-proc slice {x y} {
-    global column_edges sram_top
-    if {$x >= [lindex $column_edges 0] && $y >= $sram_top} {
-        return north
-    }
-    set index 0
-    foreach edge $column_edges {
-        if {$x < $edge} {
-            return $index
-        }
-        incr index
-    }
-    return $index
-}
+set clk_net [[$block findBTerm clk] getNet]
+set leaf_size $::env(CTS_LEAF_SINKS)
+set leaf_span [expr {round($::env(CTS_LEAF_SPAN) * [$block getDbUnitsPerMicron])}]
+set branch_size $::env(CTS_BRANCH_LOADS)
+set branch_span [expr {round($::env(CTS_BRANCH_SPAN) * [$block getDbUnitsPerMicron])}]
+set gate_size $::env(CTS_BRANCH_GATE_LOADS)
 
 # Port registers: the first or last register behind a port of the clk domain, through logic only.
-# They get regions of their own per interface, so that the chip sees one clock arrival at every
-# interface.
+# They get leaves and branch nodes of their own per interface, so that the ECO can move them
+# without moving other registers.
 proc port_registers {net forward} {
     set registers {}
     set visited {}
@@ -138,138 +188,355 @@ foreach port [$block getBTerms] {
     }
 }
 
-# A clock gate that synthesis made for port registers alone, such as the framer's output word,
-# becomes a subtree root like a region driver. In a region its registers came 40 ps ahead of the
-# other port registers in r07, since the region's balance counted them with everything else.
-proc port_gate {inst} {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        return 0
-    }
-    set loads 0
-    foreach iterm [[output_net $inst] getITerms] {
-        if {[$iterm isInputSignal]} {
-            if {![dict exists $::port_interface [[$iterm getInst] getName]]} {
-                return 0
-            }
-            incr loads
-        }
-    }
-    return [expr {$loads > 0}]
-}
-
-set clk_net [[$block findBTerm clk] getNet]
-set slices [dict create]
+# Clock domains of clk
+# The sinks of clk fall into domains by the gate ahead of them: clk itself, each stream gate and
+# each clock gate that synthesis made, inside a stream or not. The SRAM column gates are left out
+# here and join the tree once it is built.
 set stream_gates {}
 set sram_gates {}
-set port_gates {}
+set synthesized_gates {}
 foreach iterm [$clk_net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
-    set inst [$iterm getInst]
     if {[string match {g_stream?*?.u_stream_gate.u_icg} [$inst getName]]} {
         lappend stream_gates $inst
-        continue
-    }
-    if {[string match {g_queue?*?.u_reorder_queue.u_sram_gate.u_icg} [$inst getName]]} {
+    } elseif {[string match {g_queue?*?.u_reorder_queue.u_sram_gate.u_icg} [$inst getName]]} {
         lappend sram_gates $inst
-        continue
-    }
-    if {[port_gate $inst]} {
-        lappend port_gates $inst
-        puts "[$inst getName]: port registers alone, a subtree root"
-        continue
-    }
-    lassign [centre $inst] x y
-    if {[dict exists $port_interface [$inst getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
-        dict lappend slices port_[dict get $port_interface [$inst getName]] [list $iterm $x $y]
     } else {
-        dict lappend slices [slice $x $y] [list $iterm $x $y]
+        lappend synthesized_gates $inst
+    }
+}
+foreach gate $stream_gates {
+    foreach iterm [[output_net $gate] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend synthesized_gates $inst
+        }
     }
 }
 
-set region_span [expr {round($::env(CTS_REGION_SPAN) * [$block getDbUnitsPerMicron])}]
-set roots [concat $stream_gates $port_gates]
-dict for {name points} $slices {
+# Registers of a net, as {clock pin x y}, grouped by port interface or "core"
+proc register_groups {net} {
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$iterm isOutputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]
+                || [$master isBlock]} {
+            continue
+        }
+        set group core
+        if {[dict exists $::port_interface [$inst getName]]} {
+            set group [dict get $::port_interface [$inst getName]]
+        }
+        dict lappend groups $group [list $iterm {*}[centre $inst]]
+    }
+    return $groups
+}
+
+# Leaf level
+# Every register hangs on a leaf driver that drives at most CTS_LEAF_SINKS registers near it, a
+# buffer or a gate that synthesis made. A gate inside a stream is copied to the leaves, each copy
+# on the gate's enable, since its stream's gate takes the branch level. A gate on clk with more
+# registers than a leaf holds goes up to the branch level instead and drives leaf buffers, so
+# that the buffers below it stop with its enable and only a few copies of it run on every edge.
+# Each leaf driver is recorded with its domain, clk or a stream gate, and its group.
+set leaves {}
+set branch_nodes {}
+set leaf_buffers 0
+
+# A leaf of up to a third of CTS_LEAF_SINKS registers takes the first master of the list, up to two
+# thirds the second, and a full leaf the third, so that small leaves are about as slow as full ones.
+proc leaf_master {masters cluster} {
+    set tier [expr {(3 * [llength $cluster] - 1) / $::env(CTS_LEAF_SINKS)}]
+    return [lindex $masters [expr {min($tier, [llength $masters] - 1)}]]
+}
+
+# Leaf buffers for the registers of a net, in clusters; returns {buffer group} of each.
+proc add_leaf_buffers {net} {
+    set made {}
+    dict for {group registers} [register_groups $net] {
+        foreach cluster [split_count $registers $::leaf_size $::leaf_span] {
+            lassign [mean_point $cluster] x y
+            set driver [add_buffer clk_tree_1_[incr ::leaf_buffers] [leaf_master $::env(CTS_LEAF_BUFFERS) $cluster] \
+                $net $x $y]
+            [clock_input $driver] disconnect
+            foreach point $cluster {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect [output_net $driver]
+            }
+            lappend made [list $driver $group]
+        }
+    }
+    return $made
+}
+
+set leaf_count 0
+set raised_count 0
+foreach gate $synthesized_gates {
+    set domain [[[$gate findITerm CLK] getNet] getFirstOutput]
+    set domain [expr {$domain eq "NULL" ? "clk" : [[$domain getInst] getName]}]
+    set net [output_net $gate]
+    set registers 0
+    dict for {group members} [register_groups $net] {
+        incr registers [llength $members]
+    }
+    if {$registers == 0} {
+        error "[$gate getName] gates no register"
+    }
+    [clock_input $gate] disconnect
+    set copies [list $gate]
+
+    if {$domain eq "clk" && $registers > $leaf_size} {
+        set points [lmap made [add_leaf_buffers $net] {
+            set buffer [lindex $made 0]
+            list [clock_input $buffer] {*}[centre $buffer]
+        }]
+        set part 0
+        foreach cluster [split_count $points $gate_size $branch_span] {
+            lassign [mean_point $cluster] x y
+            if {$part == 0} {
+                set driver $gate
+                $driver swapMaster [[ord::get_db] findMaster $::env(CTS_BRANCH_GATE)]
+                $driver setLocation $x $y
+            } else {
+                set driver [copy_gate $gate "[$gate getName]_branch$part" $::env(CTS_BRANCH_GATE) $x $y]
+                lappend copies $driver
+            }
+            foreach point $cluster {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect [output_net $driver]
+            }
+            lappend branch_nodes $driver
+            incr part
+        }
+        incr raised_count $part
+    } else {
+        set part 0
+        dict for {group members} [register_groups $net] {
+            foreach cluster [split_count $members $leaf_size $leaf_span] {
+                lassign [mean_point $cluster] x y
+                set master [leaf_master $::env(CTS_LEAF_GATES) $cluster]
+                if {$part == 0} {
+                    set driver $gate
+                    $driver swapMaster [[ord::get_db] findMaster $master]
+                    $driver setLocation $x $y
+                } else {
+                    set driver [copy_gate $gate "[$gate getName]_leaf$part" $master $x $y]
+                    lappend copies $driver
+                    foreach point $cluster {
+                        set iterm [lindex $point 0]
+                        $iterm disconnect
+                        $iterm connect [output_net $driver]
+                    }
+                }
+                lappend leaves [list $driver $domain $group]
+                incr part
+            }
+        }
+        incr leaf_count $part
+    }
+    if {[llength $copies] > 1} {
+        fan_out_pins [lmap copy $copies {$copy findITerm ENA}] "[$gate getName]_enable"
+        fan_out_pins [lmap copy $copies {$copy findITerm SE}] "[$gate getName]_scan_enable"
+    }
+}
+puts "synthesized clock gates: [llength $synthesized_gates], as $leaf_count leaf gates and $raised_count branch gates"
+
+foreach domain [concat clk $stream_gates] {
+    set net [expr {$domain eq "clk" ? $clk_net : [output_net $domain]}]
+    set domain_name [expr {$domain eq "clk" ? "clk" : [$domain getName]}]
+    foreach made [add_leaf_buffers $net] {
+        lappend leaves [list [lindex $made 0] $domain_name [lindex $made 1]]
+    }
+}
+puts "leaf buffers: $leaf_buffers"
+
+# Branch level
+# The leaf drivers of each stream are driven by copies of the stream's gate, each over at most
+# CTS_BRANCH_GATE_LOADS leaf drivers near it, and the ungated leaf drivers by buffers over at most
+# CTS_BRANCH_LOADS, with port
+# interfaces kept apart. Every register is therefore two cells below the branch level, whatever
+# gates it has.
+set branch_buffers 0
+foreach gate $stream_gates {
+    set gate_leaves($gate) {}
+}
+set ungated_leaves [dict create]
+foreach leaf $leaves {
+    lassign $leaf driver domain group
+    set point [list [clock_input $driver] {*}[centre $driver]]
+    if {$domain eq "clk"} {
+        dict lappend ungated_leaves $group $point
+    } else {
+        lappend gate_leaves([[ord::get_db_block] findInst $domain]) $point
+    }
+}
+foreach gate $stream_gates {
+    set net [output_net $gate]
+    [clock_input $gate] disconnect
     set part 0
-    # A port region is halved down to the span whatever its size, since its registers line an edge.
-    set least [expr {[string match port_* $name] ? 12 : $::env(CTS_REGION_LEAST)}]
-    foreach region [split_points $points $region_span $least] {
-        lassign [mean_point $region] x y
-        set driver [add_buffer clk_region_${name}_$part $::env(CTS_REGION_BUFFER) $clk_net $x $y]
-        foreach point $region {
+    foreach cluster [split_count $gate_leaves($gate) $gate_size $branch_span] {
+        lassign [mean_point $cluster] x y
+        if {$part == 0} {
+            set driver $gate
+            $driver swapMaster [[ord::get_db] findMaster $::env(CTS_BRANCH_GATE)]
+            $driver setLocation $x $y
+            set copies [list $gate]
+        } else {
+            set driver [copy_gate $gate "[$gate getName]_branch$part" $::env(CTS_BRANCH_GATE) $x $y]
+            lappend copies $driver
+        }
+        foreach point $cluster {
             set iterm [lindex $point 0]
             $iterm disconnect
             $iterm connect [output_net $driver]
         }
-        puts [format "[$driver getName]: %d sinks at (%.1f, %.1f)" [llength $region] \
-            [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-        lappend roots $driver
+        lappend branch_nodes $driver
         incr part
+    }
+    # The gate's old output net keeps its name on the first copy, where the RTL's clock name lives.
+    fan_out_pins [lmap copy $copies {$copy findITerm ENA}] "[$gate getName]_enable"
+    fan_out_pins [lmap copy $copies {$copy findITerm SE}] "[$gate getName]_scan_enable"
+    puts "[$gate getName]: [llength $gate_leaves($gate)] leaf drivers under $part gates"
+}
+dict for {group points} $ungated_leaves {
+    foreach cluster [split_count $points $branch_size $branch_span] {
+        lassign [mean_point $cluster] x y
+        set driver [add_buffer clk_tree_2_[incr branch_buffers] $::env(CTS_BRANCH_BUFFER) $clk_net $x $y]
+        [clock_input $driver] disconnect
+        foreach point $cluster {
+            set iterm [lindex $point 0]
+            $iterm connect [output_net $driver]
+        }
+        lappend branch_nodes $driver
+    }
+}
+puts "branch level: [llength $branch_nodes] drivers, $branch_buffers of them buffers"
+
+# Trunk
+# An H-tree over the core carries the clock from the pin to taps spread evenly over it. Each
+# level splits every box of the level above in two along each side, or along its longer side
+# where CTS_TRUNK_SPLITS says 2, and puts a buffer at the centre of each new box, so the children
+# of a buffer lie at equal distances from it. Each branch node hangs on the tap of the box that
+# holds it, and taps and buffers left without loads are removed.
+set core [$block getCoreArea]
+set boxes [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+set top [add_buffer clk_tree_top $::env(CTS_TRUNK_BUFFER) $clk_net \
+    [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+[clock_input $top] disconnect
+set drivers [list $top]
+set level 0
+foreach split $::env(CTS_TRUNK_SPLITS) {
+    incr level
+    set next_boxes {}
+    set next_drivers {}
+    foreach box $boxes driver $drivers {
+        lassign $box x0 y0 x1 y1
+        set xm [expr {($x0 + $x1) / 2}]
+        set ym [expr {($y0 + $y1) / 2}]
+        if {$split == 4} {
+            set parts [list [list $x0 $y0 $xm $ym] [list $xm $y0 $x1 $ym] [list $x0 $ym $xm $y1] [list $xm $ym $x1 $y1]]
+        } elseif {$x1 - $x0 >= $y1 - $y0} {
+            set parts [list [list $x0 $y0 $xm $y1] [list $xm $y0 $x1 $y1]]
+        } else {
+            set parts [list [list $x0 $y0 $x1 $ym] [list $x0 $ym $x1 $y1]]
+        }
+        foreach part $parts {
+            lassign $part px0 py0 px1 py1
+            set buffer [add_buffer clk_tree_h${level}_[llength $next_drivers] $::env(CTS_TRUNK_BUFFER) \
+                [output_net $driver] [expr {($px0 + $px1) / 2}] [expr {($py0 + $py1) / 2}]]
+            lappend next_boxes $part
+            lappend next_drivers $buffer
+        }
+    }
+    set boxes $next_boxes
+    set drivers $next_drivers
+}
+set trunk_nodes {}
+foreach box $boxes tap $drivers {
+    lassign $box x0 y0 x1 y1
+    foreach node $branch_nodes {
+        lassign [centre $node] x y
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            [clock_input $node] connect [output_net $tap]
+        }
+    }
+}
+foreach tap $drivers {
+    set net [output_net $tap]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads == 0} {
+        remove_unloaded_buffers $net
+        continue
+    }
+    if {$loads <= $::env(CTS_TAP_SMALL)} {
+        $tap swapMaster [[ord::get_db] findMaster $::env(CTS_BRANCH_BUFFER)]
+    }
+    lappend trunk_nodes $tap
+}
+foreach node $branch_nodes {
+    if {[[clock_input $node] getNet] eq "NULL"} {
+        error "[$node getName] lies in no box of the trunk"
+    }
+}
+puts "trunk: [llength $trunk_nodes] taps over [llength $branch_nodes] branch nodes"
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_buffer [add_buffer clk_tree_root $::env(CTS_TRUNK_BUFFER) $clk_net \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + 2000}]]
+[clock_input $top] connect [output_net $root_buffer]
+# SRAM column gates
+# Each SRAM gets a gate of its own beside its clock pin, the column gate for word 0 and a copy of
+# it for word 1, since one gate would drive 50 fF of pins 84 um apart. They hang on the nearest
+# tap until they are moved ahead below.
+set sram_gate_copies {}
+foreach gate $sram_gates {
+    $gate swapMaster [[ord::get_db] findMaster $::env(CTS_SRAM_GATE)]
+    [$gate findITerm CLK] disconnect
+    set copies {}
+    foreach iterm [[output_net $gate] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set x [expr {[$pin_box xMin] - 3000}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {[llength $copies] == 0} {
+            $gate setLocation $x $y
+            lappend copies $gate
+        } else {
+            set copy [copy_gate $gate "[$gate getName]_sram[llength $copies]" $::env(CTS_SRAM_GATE) $x $y]
+            $iterm disconnect
+            $iterm connect [output_net $copy]
+            lappend copies $copy
+        }
+    }
+    fan_out_pins [lmap copy $copies {$copy findITerm SE}] "[$gate getName]_scan_enable"
+    foreach copy $copies {
+        lassign [centre $copy] x y
+        set nearest [lindex [lsort -real -index 1 [lmap node $trunk_nodes {
+            lassign [centre $node] node_x node_y
+            list $node [expr {abs($node_x - $x) + abs($node_y - $y)}]
+        }]] 0 0]
+        [$copy findITerm CLK] connect [output_net $nearest]
+        lappend sram_gate_copies $copy
     }
 }
 detailed_placement
 
-# Trunk
-# A root buffer at the pin drives one buffer at the centre of the subtree roots. That buffer drives
-# the stream gates, whose subtrees are the deepest, and one hub for each group of region drivers.
-# Groups are halved by location down to the hub size.
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root_buffer [add_buffer clk_trunk_root $::env(CTS_TRUNK_BUFFER) $clk_net \
-    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + 2000}]]
-set region_points {}
-set all_points {}
-# clock input of a subtree root, a gate or a buffer
-proc root_input {root} {
-    return [$root findITerm [expr {[string match ICG* [[$root getMaster] getName]] ? "CLK" : "A"}]]
-}
-
-foreach root $roots {
-    set input [root_input $root]
-    $input disconnect
-    set point [list $input {*}[centre $root]]
-    lappend all_points $point
-    if {$root ni $stream_gates} {
-        lappend region_points $point
-    }
-}
-set centre_buffer [add_buffer clk_trunk_centre $::env(CTS_TRUNK_BUFFER) [output_net $root_buffer] \
-    {*}[mean_point $all_points]]
-# The SRAM column gates wait on the centre buffer until they are moved ahead below.
-foreach gate [concat $stream_gates $sram_gates] {
-    set input [$gate findITerm CLK]
-    $input disconnect
-    $input connect [output_net $centre_buffer]
-}
-set hub 0
-foreach group [split_points $region_points 0 [expr {$::env(CTS_HUB_ROOTS) / 2 + 1}]] {
-    lassign [mean_point $group] x y
-    set driver [add_buffer clk_trunk_hub_$hub $::env(CTS_TRUNK_BUFFER) [output_net $centre_buffer] $x $y]
-    foreach point $group {
-        [lindex $point 0] connect [output_net $driver]
-    }
-    puts [format "[$driver getName]: %d roots at (%.1f, %.1f)" [llength $group] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    incr hub
-}
-# Subtrees
-# TritonCTS builds the tree under each region driver, stream gate and clock gate, and the ring_clk
-# tree. The trunk nets are skipped: across the gate hierarchy its own latency balancing chained up
-# to a dozen delay buffers in front of the ungated registers and still left them 150 ps apart.
-set trunk_nets {}
-foreach inst [$block getInsts] {
-    if {[string match clk_trunk_* [$inst getName]]} {
-        lappend trunk_nets [[output_net $inst] getName]
-    }
-}
-set_cts_config -skip_nets $trunk_nets
+# ring_clk
+# TritonCTS builds the small tree of the register ring alone.
 clock_tree_synthesis \
+    -clk_nets ring_clk \
     -buf_list $::env(CTS_BUF_LIST) \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -repair_clock_nets
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 detailed_placement
-
 
 # The timer's pin of an instance; database names escape the brackets of bus indices.
 proc timer_pin {inst name} {
@@ -313,29 +580,13 @@ proc ungated {inst root} {
 proc tree_drivers {root} {
     set drivers {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(clkbuf|delaybuf|clk_region|clk_delay)_} [$inst getName]] && [ungated $inst $root]} {
+        if {[regexp {^(clk_tree_(h|1_|2_)|clk_delay_)} [$inst getName]] && [ungated $inst $root]} {
             if {[llength [[[$inst findITerm Y] getNet] getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
                 lappend drivers $inst [clock_arrival [timer_pin $inst Y]] [centre $inst]
             }
         }
     }
     return $drivers
-}
-
-# TritonCTS may have put delay buffers in front of a gate that then moves; a buffer left driving
-# nothing goes, and so does each one before it that then drives nothing.
-proc remove_unloaded_buffers {net} {
-    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        set buffer [[lindex [$net getITerms] 0] getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} {
-            return
-        }
-        set input_net [[$buffer findITerm A] getNet]
-        puts "removed [$buffer getName], which drove nothing"
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        set net $input_net
-    }
 }
 
 # Free-running drivers within reach of a clock pin, nearest first by their arrival plus about 1 ps
@@ -355,10 +606,20 @@ proc reach_candidates {iterm target drivers} {
     return [lmap item [lsort -real -index 1 $ranked] {lindex $item 0}]
 }
 
+# SRAMs on the clock net of a gate
+proc gate_srams {gate} {
+    set srams {}
+    foreach iterm [[output_net $gate] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend srams [$iterm getInst]
+        }
+    }
+    return $srams
+}
+
 proc sram_clock_arrival {gate} {
     set latest 0
-    foreach word {word0 word1} {
-        set sram [[ord::get_db_block] findInst [string map [list u_sram_gate.u_icg u_sram_$word.u_ram] [$gate getName]]]
+    foreach sram [gate_srams $gate] {
         set latest [expr {max($latest, [clock_arrival [timer_pin $sram clk]])}]
     }
     return $latest
@@ -393,132 +654,17 @@ proc driving_registers {nets} {
     return [lsort -unique $registers]
 }
 
-# Balance
-# Each subtree root is fed through delay buffers until the mean clock arrival of its registers
-# comes within one buffer delay of the latest subtree's, measured by the timer.
 set ::clock_tree_built 1
 read_constraints
 
-proc subtree_registers {net} {
-    set registers {}
-    if {$net eq "NULL"} {
-        return $registers
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-            continue
-        } elseif {[$master isSequential]} {
-            lappend registers $inst
-        } else {
-            lappend registers {*}[subtree_registers [output_net $inst]]
-        }
-    }
-    return $registers
-}
-
-proc mean_arrival {registers} {
-    set total 0
-    set count 0
-    foreach register $registers {
-        set arrival [clock_arrival [timer_pin $register CLK]]
-        if {$arrival eq ""} {
-            error "no clock arrival at [$register getName]"
-        }
-        set total [expr {$total + $arrival}]
-        incr count
-    }
-    return [expr {$total / $count}]
-}
-
-set balanced {}
-foreach root $roots {
-    set root_registers($root) [subtree_registers [output_net $root]]
-    if {[llength $root_registers($root)] > 0} {
-        lappend balanced $root
-    }
-}
-set delay_step $::env(CTS_DELAY_STEP)
-for {set round 0} {true} {incr round} {
-    estimate_parasitics -placement
-    report_worst_slack -max
-    set latest 0
-    foreach root $balanced {
-        set root_arrival($root) [mean_arrival $root_registers($root)]
-        set latest [expr {max($latest, $root_arrival($root))}]
-    }
-    set added 0
-    foreach root $balanced {
-        set steps [expr {int(($latest - $root_arrival($root)) / $delay_step)}]
-        puts [format "round %d: %s at %.1f ps, %d delay buffers" $round [$root getName] $root_arrival($root) $steps]
-        if {$round == 3} {
-            continue
-        }
-        set input [root_input $root]
-        lassign [centre $root] x y
-        for {set step 0} {$step < $steps} {incr step} {
-            set from [$input getNet]
-            $input disconnect
-            set delay [add_buffer clk_delay_${round}_[incr ::delay_count] $::env(CTS_DELAY_BUFFER) $from $x $y]
-            $input connect [output_net $delay]
-            incr added
-        }
-    }
-    if {$added == 0} {
-        break
-    }
-    detailed_placement
-}
-estimate_parasitics -placement
-
-# Clock slew
-# A clock buffer whose sinks see more than 55 ps at SS is swapped for the next larger one, up to
-# three rounds; the leaf clusters of TritonCTS leave a few long leaf wires. The limit is 60 ps at
-# every corner, and SS is the slowest.
-set slew_target 55
-set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-for {set round 0} {$round < 3} {incr round} {
-    set resized 0
-    set drivers {}
-    foreach pin [get_pins -hierarchical */CLK] {
-        set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= $slew_target} {
-            continue
-        }
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        lappend drivers [[$net getFirstOutput] getInst]
-    }
-    foreach driver [lsort -unique $drivers] {
-        set index [lsearch $sizes [[$driver getMaster] getName]]
-        if {$index >= 0 && $index < [llength $sizes] - 1} {
-            $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
-            incr resized
-        }
-    }
-    puts "slew round $round: [llength [lsort -unique $drivers]] drivers over the target, $resized resized"
-    if {$resized == 0} {
-        break
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    report_worst_slack -max
-}
-
-report_worst_slack -min
-
 # SRAM clocks ahead of their registers
 # Each SRAM needs 50 ps of hold on its inputs at every corner, and its inputs come from registers
-# beside it. Its column gate moves to the free-running clk net within 40 um that puts the SRAM
-# clock pins nearest 80 ps ahead of the earliest of those registers at SS, or stays where TritonCTS
-# put it when no such net does better, so that hold is met without a chain of buffers on every
-# input. At FF the tree is faster and the lead shrinks to about half;
-# 60 ps left queue 1 16 ps behind its registers at FF in r07's first tree. The trunk buffers are
-# not used, since a gate's wire on them would shift every region below. The read side gains the
-# same time.
+# beside it. Its gate moves to the free-running clk net within 40 um that puts the SRAM clock pin
+# nearest 80 ps ahead of the earliest of those registers at SS, or stays on its tap when no such
+# net does better, so that hold is met without a chain of buffers on every input. At FF the tree
+# is faster and the lead shrinks to about half; 60 ps left queue 1 16 ps behind its registers at
+# FF in r07's first tree. The read side gains the same time. This runs ahead of the balance, which
+# makes up for the load that a gate adds to a trunk net.
 set sram_lead 80
 set sram_trials 5
 proc lead_cost {lead} {
@@ -526,17 +672,15 @@ proc lead_cost {lead} {
     return [expr {$short > 0 ? 3 * $short : -$short}]
 }
 set gate_reach [expr {40 * [$block getDbUnitsPerMicron]}]
+estimate_parasitics -placement
+report_worst_slack -max
 set gate_drivers [tree_drivers clk]
 set left_nets {}
-foreach inst [$block getInsts] {
-    if {![string match {g_queue?*?.u_reorder_queue.u_sram_gate.u_icg} [$inst getName]]} {
-        continue
-    }
+foreach inst $sram_gate_copies {
     set gate_arrival [clock_arrival [timer_pin $inst CLK]]
     set sram_nets {}
     set sram_arrival 0
-    foreach word {word0 word1} {
-        set sram [$block findInst [string map [list u_sram_gate.u_icg u_sram_$word.u_ram] [$inst getName]]]
+    foreach sram [gate_srams $inst] {
         foreach input [$sram getITerms] {
             if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getName] ne "clk"} {
                 lappend sram_nets [$input getNet]
@@ -588,6 +732,136 @@ foreach name $left_nets {
         remove_unloaded_buffers $net
     }
 }
+
+
+# Balance
+# Every register is the same number of cells from the pin and the H-tree's wires match, but the
+# taps differ in load. Each tap is fed through delay buffers until the mean clock arrival of its
+# registers comes within one buffer delay of the latest tap's, measured by the timer, in up to
+# three rounds.
+proc subtree_registers {net} {
+    set registers {}
+    if {$net eq "NULL"} {
+        return $registers
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend registers $inst
+        } else {
+            lappend registers {*}[subtree_registers [output_net $inst]]
+        }
+    }
+    return $registers
+}
+
+proc mean_arrival {registers} {
+    set total 0
+    set count 0
+    foreach register $registers {
+        set arrival [clock_arrival [timer_pin $register CLK]]
+        if {$arrival eq ""} {
+            error "no clock arrival at [$register getName]"
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+set delay_step $::env(CTS_DELAY_STEP)
+foreach tap $trunk_nodes {
+    set tap_registers($tap) [subtree_registers [output_net $tap]]
+}
+for {set round 0} {true} {incr round} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set latest 0
+    set earliest ""
+    foreach tap $trunk_nodes {
+        set tap_arrival($tap) [mean_arrival $tap_registers($tap)]
+        set latest [expr {max($latest, $tap_arrival($tap))}]
+        if {$earliest eq "" || $tap_arrival($tap) < $earliest} {
+            set earliest $tap_arrival($tap)
+        }
+    }
+    puts [format "balance round %d: tap means from %.1f to %.1f ps" $round $earliest $latest]
+    if {$round == 3} {
+        break
+    }
+    set added 0
+    foreach tap $trunk_nodes {
+        set steps [expr {int(($latest - $tap_arrival($tap)) / $delay_step)}]
+        set input [clock_input $tap]
+        lassign [centre $tap] x y
+        for {set step 0} {$step < $steps} {incr step} {
+            set from [$input getNet]
+            $input disconnect
+            set delay [add_buffer clk_delay_[incr ::delay_count] $::env(CTS_DELAY_BUFFER) $from $x $y]
+            $input connect [output_net $delay]
+            incr added
+        }
+    }
+    puts "balance round $round: $added delay buffers"
+    if {$added == 0} {
+        break
+    }
+    detailed_placement
+    # The next round steps by the delay that the buffers have, as the timer sees it.
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set delays {}
+    foreach inst [$block getInsts] {
+        if {[string match clk_delay_* [$inst getName]]} {
+            lappend delays [expr {[clock_arrival [timer_pin $inst Y]] - [clock_arrival [timer_pin $inst A]]}]
+        }
+    }
+    set delay_step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    puts [format "balance: delay buffers give %.1f ps each" $delay_step]
+}
+estimate_parasitics -placement
+
+# Clock slew
+# A clock buffer or gate whose sinks see more than 55 ps at SS is swapped for the next larger one,
+# up to three rounds. The limit is 60 ps at every corner, and SS is the slowest.
+set slew_target 55
+set sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+for {set round 0} {$round < 3} {incr round} {
+    set resized 0
+    set drivers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $slew_target} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        lappend drivers [[$net getFirstOutput] getInst]
+    }
+    foreach driver [lsort -unique $drivers] {
+        set list [expr {[string match ICG* [[$driver getMaster] getName]] ? $gate_sizes : $sizes}]
+        set index [lsearch $list [[$driver getMaster] getName]]
+        if {$index >= 0 && $index < [llength $list] - 1} {
+            $driver swapMaster [[ord::get_db] findMaster [lindex $list [expr {$index + 1}]]]
+            incr resized
+        }
+    }
+    puts "slew round $round: [llength [lsort -unique $drivers]] drivers over the target, $resized resized"
+    if {$resized == 0} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    report_worst_slack -max
+}
+
+report_worst_slack -min
 
 estimate_parasitics -placement
 report_worst_slack -min
