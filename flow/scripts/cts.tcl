@@ -233,6 +233,15 @@ proc register_groups {net} {
         }
         dict lappend groups $group [list $iterm {*}[centre $inst]]
     }
+    # A port group of a third of a leaf or less joins the other registers, since a leaf and a
+    # branch node of its own would be lightly loaded and early (a single strobe register 36 ps
+    # ahead of its tap at SS).
+    dict for {group members} $groups {
+        if {$group ne "core" && [llength $members] <= $::env(CTS_LEAF_SINKS) / 3} {
+            dict lappend groups core {*}$members
+            dict unset groups $group
+        }
+    }
     return $groups
 }
 
@@ -825,18 +834,68 @@ for {set round 0} {true} {incr round} {
     set delay_step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
     puts [format "balance: delay buffers give %.1f ps each" $delay_step]
 }
+
+# Port registers
+# The leaves and branch nodes of port registers are often lightly loaded and therefore early. Each
+# branch node that drives port registers alone is fed through delay buffers until its registers'
+# mean arrival comes within half a buffer delay of the mean of all registers, which sign-off holds
+# port registers to, in up to two rounds.
+set all_registers {}
+foreach tap $trunk_nodes {
+    lappend all_registers {*}$tap_registers($tap)
+}
+set port_nodes {}
+foreach node $branch_nodes {
+    set registers [subtree_registers [output_net $node]]
+    set ports 0
+    foreach register $registers {
+        if {[dict exists $port_interface [$register getName]]} {
+            incr ports
+        }
+    }
+    if {$ports > 0 && $ports == [llength $registers]} {
+        lappend port_nodes $node
+        set node_registers($node) $registers
+    }
+}
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set mean [mean_arrival $all_registers]
+    set added 0
+    foreach node $port_nodes {
+        set arrival [mean_arrival $node_registers($node)]
+        set steps [expr {int(($mean - $arrival) / $delay_step + 0.5)}]
+        puts [format "port round %d: %s at %.1f ps against the mean %.1f ps, %d delay buffers" \
+            $round [$node getName] $arrival $mean [expr {max($steps, 0)}]]
+        set input [clock_input $node]
+        lassign [centre $node] x y
+        for {set step 0} {$step < $steps} {incr step} {
+            set from [$input getNet]
+            $input disconnect
+            set delay [add_buffer clk_delay_[incr ::delay_count] $::env(CTS_DELAY_BUFFER) $from $x $y]
+            $input connect [output_net $delay]
+            incr added
+        }
+    }
+    if {$added == 0} {
+        break
+    }
+    detailed_placement
+}
 estimate_parasitics -placement
 
 # Clock slew
-# A clock buffer or gate whose sinks see more than 55 ps at SS is swapped for the next larger one,
-# up to three rounds. The limit is 60 ps at every corner, and SS is the slowest.
+# A clock buffer or gate whose sinks (register, gate or SRAM clock pins) see more than 55 ps at SS
+# is swapped for the next larger one, up to three rounds. The limit is 60 ps at every corner, and
+# SS is the slowest.
 set slew_target 55
 set sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 for {set round 0} {$round < 3} {incr round} {
     set resized 0
     set drivers {}
-    foreach pin [get_pins -hierarchical */CLK] {
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
         set slew [get_property $pin slew_max]
         if {$slew eq "" || $slew <= $slew_target} {
             continue
@@ -895,7 +954,7 @@ report_tns
 
 # Worst clock slew at a register's clock pin, for the run record
 set worst_slew 0
-foreach pin [get_pins -hierarchical */CLK] {
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $worst_slew} {
         set worst_slew $slew
