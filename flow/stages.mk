@@ -62,7 +62,9 @@ export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 # one gate per SRAM, beside its 25 fF clock pin
 export CTS_SRAM_GATE = ICGx8DC_ASAP7_75t_L
 export CTS_TRUNK_SPLITS = 4 4 2
-# A tap with at most 4 branch nodes takes the branch buffer
+# A box with more branch nodes than CTS_TAP_LOADS is split between taps, and a tap with at most 4
+# branch nodes takes the branch buffer
+export CTS_TAP_LOADS = 12
 export CTS_TAP_SMALL = 4
 export CTS_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L

@@ -466,27 +466,43 @@ foreach split $::env(CTS_TRUNK_SPLITS) {
     set boxes $next_boxes
     set drivers $next_drivers
 }
+# A box with more than CTS_TAP_LOADS branch nodes gets one tap per group of them, each at its
+# group's centre and driven by the same buffer, since 20 branch nodes over a box put 75 ps of
+# slew on their clock pins at SS in r20's trial.
 set trunk_nodes {}
 foreach box $boxes tap $drivers {
     lassign $box x0 y0 x1 y1
+    set members {}
     foreach node $branch_nodes {
         lassign [centre $node] x y
         if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-            [clock_input $node] connect [output_net $tap]
+            lappend members [list [clock_input $node] $x $y]
         }
     }
-}
-foreach tap $drivers {
-    set net [output_net $tap]
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$loads == 0} {
-        remove_unloaded_buffers $net
+    if {[llength $members] == 0} {
+        remove_unloaded_buffers [output_net $tap]
         continue
     }
-    if {$loads <= $::env(CTS_TAP_SMALL)} {
-        $tap swapMaster [[ord::get_db] findMaster $::env(CTS_BRANCH_BUFFER)]
+    set groups [split_count $members $::env(CTS_TAP_LOADS)]
+    set part 0
+    foreach group $groups {
+        if {$part == 0} {
+            set driver $tap
+        } else {
+            set driver [add_buffer "[$tap getName]_$part" $::env(CTS_TRUNK_BUFFER) [[clock_input $tap] getNet] 0 0]
+        }
+        if {[llength $groups] > 1} {
+            $driver setLocation {*}[mean_point $group]
+        }
+        foreach point $group {
+            [lindex $point 0] connect [output_net $driver]
+        }
+        if {[llength $group] <= $::env(CTS_TAP_SMALL)} {
+            $driver swapMaster [[ord::get_db] findMaster $::env(CTS_BRANCH_BUFFER)]
+        }
+        lappend trunk_nodes $driver
+        incr part
     }
-    lappend trunk_nodes $tap
 }
 foreach node $branch_nodes {
     if {[[clock_input $node] getNet] eq "NULL"} {
@@ -589,7 +605,7 @@ proc ungated {inst root} {
 proc tree_drivers {root} {
     set drivers {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(clk_tree_(h|1_|2_)|clk_delay_)} [$inst getName]] && [ungated $inst $root]} {
+        if {[regexp {^(clk_tree_(h[23]|1_|2_)|clk_delay_)} [$inst getName]] && [ungated $inst $root]} {
             if {[llength [[[$inst findITerm Y] getNet] getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
                 lappend drivers $inst [clock_arrival [timer_pin $inst Y]] [centre $inst]
             }
@@ -891,7 +907,7 @@ estimate_parasitics -placement
 # SS is the slowest.
 set slew_target 55
 set sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 for {set round 0} {$round < 3} {incr round} {
     set resized 0
     set drivers {}
