@@ -244,3 +244,71 @@ the flow changed because of them.
      - minor
      - Renewed from the release run of the new outline.
      - r19
+
+The clock tree of release 2.1 (an H-tree of taps, copies of the clock gates at
+the branch and leaf levels, every register seven cells from the pin) was reviewed
+by reading the requirements and the changed Clocking section of the
+specification, and recomputing its levels from the library at SS, TT and FF,
+before the design was routed. The geometry and counts, the fanout of every
+level, the insertion (about 335 ps at SS on M5 wires), the register clock-pin
+slew of full leaves, the SRAM lead and its hold at FF, the SRAM gates' slew, the
+delay buffer step, the power argument for moving gates on ``clk`` to the branch
+level, and the equivalence, scan and reset behaviour of the gate copies were found
+sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - A port interface with one or two registers (symbol strobe, core reset)
+       got a leaf and a branch node of its own, each with a single load: 17.9
+       ps for the ``BUFx3`` leaf and 31.5 ps for the ``BUFx8`` branch at SS,
+       against about 85 ps for the loaded levels around it. The strobe register
+       sat 36 ps ahead of its tap's mean at SS (19 ps at FF), and the tap balance
+       lets a tap sit up to one delay buffer (33 ps) below the latest, so port
+       skew could reach 51 ps against sign-off's 50. The lightly loaded DDC, FFT
+       and framer leaves were about 13 ps early as well.
+     - serious
+     - Port groups of 8 registers or fewer share leaves with the registers
+       around them. After the tap balance, each branch node of port registers
+       alone is delayed to within half a delay buffer of the mean of all
+       registers, the mean that sign-off measures port skew against. The ECO's
+       port-skew step uses that mean too.
+     - r20 trial (clock-tree report per interface), r21 sign-off
+   * - R22
+     - The slew step was said to act on cells "whose registers see" more than
+       55 ps. A branch copy of a gate drives five leaf gates within 60 um (about
+       24 fF), which gives 64 ps at TT on their clock pins with an ``ICGx3``,
+       and those pins are clock pins with the 60 ps limit. The SRAM clock pins
+       were not named either.
+     - moderate
+     - The step reads every clock pin that the tree drives: registers, gates
+       and SRAMs. Branch copies are ``ICGx5`` and are made larger by the step
+       where their pins exceed 55 ps at SS.
+     - r20 trial (worst clock-pin slew), r21 sign-off
+   * - R23
+     - The H-tree puts a buffer at the centre of every box, but 22 of its 54
+       cells fall inside an SRAM column (the level-one buffers at x = 165.12
+       um, the level-two ones at 137.6 and 192.64 um, and the taps at 151.36,
+       178.88 and 206.4 um).
+     - minor
+     - The specification states that such a buffer is placed at the nearest
+       free site outside the column's keep-out, 1.1 to 4 um away, about 1 ps.
+     - r20 trial (placement of the trunk)
+   * - R24
+     - The section gave no clock-power figure against the 8.5 mW aim. Counting
+       its levels at TT gives about 8.9 mW (7.5 to 10.5 mW over the plausible
+       gating duty and leaf wire).
+     - minor
+     - The trial's clock power at the workload, estimated after the tree and
+       after global routing with the activity of release 2.0's workload, is
+       given with its share per level. Folding the stream enable into the delay
+       lines' gates, also proposed, would add logic to the frozen RTL's gating
+       and was not done.
+     - r20 trial (clock power estimate), r21 sign-off

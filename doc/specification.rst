@@ -565,23 +565,26 @@ level      cells                                        count    each drives
 root       ``BUFx16f`` at the pin                       1        the centre buffer
 H-tree     ``BUFx16f`` at the centre of the core and    1, 4,    the four or two buffers of
            of each box of the two levels below it       16       the next level
-taps       ``BUFx16f`` at the centres of 32 boxes of    32       the branch nodes in its box
-           27.5 by 45.9 um (``BUFx8`` with 4 or
-           fewer loads)
-branch     copies of the stream gates, copies of the    345      up to 5 leaf drivers (a gate)
+taps       ``BUFx16f`` at the centres of 32 boxes of    32       the branch nodes in its box,
+           27.5 by 45.9 um (``BUFx8`` with 4 or                  up to 12 (a box with more
+           fewer loads)                                          has a tap for each 12)
+branch     copies of the stream gates and of the        345      up to 5 leaf drivers (a gate)
            gates on ``clk`` with more than 24                    or 8 (a buffer) within 60 um
-           registers, and ``BUFx8`` buffers
-leaf       ``BUFx3``, ``BUFx4f`` or ``BUFx6f`` buffers,  1,282    up to 8, 16 or 24 registers
-           copies of the gates inside the streams                within 40 um
-           (``ICGx3`` to ``ICGx5``), and the small
-           gates on ``clk``
+           registers (``ICGx5``), and ``BUFx8``
+           buffers
+leaf       ``BUFx3``, ``BUFx4f`` or ``BUFx6f``          1,282    up to 8, 16 or 24 registers
+           buffers, copies of the gates inside the               within 40 um
+           streams (``ICGx3`` to ``ICGx5``), and the
+           small gates on ``clk``
 =========  ===========================================  =======  ==============================
 
 The H-tree splits the core into four boxes, each of those into four, and each of
 those in two along its longer side. A buffer sits at the centre of every box, so
 the children of each buffer lie at equal distances from it, and its taps are
 spread evenly over the core whatever lies under them. A tap whose box holds no
-branch node is removed. The counts in the table are those of trial r20.
+branch node is removed. Where a box centre falls on an SRAM column (22 of the
+trunk's cells), the buffer is placed at the nearest free site outside the
+column's keep-out, 1 to 4 um away, which costs about 1 ps. The counts in the table are those of trial r20.
 
 The tree is built from the registers up. The registers of each domain are split
 by location into leaves of at most 24 registers (the fanout limit) within 40 um of
@@ -610,7 +613,10 @@ the RTL, as the specification requires.
 
 The port registers of each interface (DDC, FFT, framer, symbol strobe and reset)
 get leaves and branch nodes of their own, so that the ECO can move them without
-moving other registers.
+moving other registers. An interface with 8 port registers or fewer in a domain
+(the symbol strobe and the core reset) shares leaves with the registers around
+it instead, because a leaf and a branch node of its own would each drive a single
+load and put it about 36 ps ahead of its tap at SS.
 
 Balance and insertion
 ~~~~~~~~~~~~~~~~~~~~~
@@ -620,12 +626,15 @@ in trial r20. The script measures the mean clock arrival of the registers below
 each tap with the timer and puts delay buffers (``BUFx4``, about 30 ps each at SS)
 in front of the early taps, up to three rounds, until all means lie within one
 buffer delay of the latest. The step is measured on the buffers of the first
-round. Trial r20 needed 8 delay buffers. The leaf drivers are sized by their
+round. The branch nodes that drive port registers alone are lightly loaded and
+early, so each of them is then delayed in the same way until its registers' mean
+lies within half a buffer delay of the mean of all registers, which is what
+sign-off holds port registers to. The leaf drivers are sized by their
 registers, ``BUFx3`` for up to 8, ``BUFx4f`` for up to 16 and ``BUFx6f`` for up
 to 24, so that a small leaf is about as slow as a full one (about 40 ps at SS). A
-clock buffer or gate whose registers see more than 55 ps of slew at SS is then
-swapped for the next larger size, up to three rounds, since the limit is 60 ps at
-every corner.
+clock buffer or gate whose clock pins (of registers, gates or SRAMs) see more than
+55 ps of slew at SS is then swapped for the next larger size, up to three rounds,
+since the limit is 60 ps at every corner.
 
 The insertion follows from the levels. With placement-estimated wires at SS, the
 trunk brings the clock to the taps at about 230 ps: 33 ps at the root, 26 ps of
@@ -659,9 +668,10 @@ beside the tap that the gate starts on, because the estimate leaves out the
 slower edge at the gate and the load that it adds, and missed the lead by up to
 95 ps in r08. A lead short of 80 ps counts three times as much as a longer one,
 since a short lead costs hold buffers and a long one only write-path time that
-the registers beside the pins do not need. The two nets at the top of the trunk
-are not tried, because their long wires would give the gate's clock pin over
-80 ps of slew. This step runs before the balance, which makes up for the load
+the registers beside the pins do not need. The three nets at the top of the trunk
+(the root's, the centre buffer's and the first H-tree level's) are not tried,
+because their long wires gave a gate's clock pin up to 86 ps of slew at SS in
+trial r20. This step runs before the balance, which makes up for the load
 that a gate adds to a trunk net. The SRAM figures here come from its typical-only
 view and are estimates.
 
