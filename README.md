@@ -8,16 +8,24 @@ floating point one PRB at a time, held in per-stream reorder queues of two SRAMs
 each, and sent to the eCPRI framer in ascending PRB order. This build has three
 streams and six SRAMs.
 
-![Routed layout of run r19](runs/r19/routed.png)
+![Routed layout of run r21](runs/r21/routed.png)
 
-The latest release is 2.0, at commit 8efcbba (run r19, record in
-`runs/r19_release_2_0.rst`), and it is signed off: `make signoff RECORD=1` in a
+The latest release is 2.1, at commit af9702b (run r21, record in
+`runs/r21_release_2_1.rst`), and it is signed off: `make signoff RECORD=1` in a
 clean clone with an empty build folder ended **`SIGNOFF PASS uplink_dfe: 28
 passed`** (the record check not applicable while it writes the figures) with
-every one of our own scripts passing, in 2 h 8 min, and `signoff run --release`
-on the same database ended `SIGNOFF PASS uplink_dfe: 29 passed`. The hand-off
-views are built by `make views` from r19's database, and the integration notes
-give their figures.
+every one of our own scripts passing, in 1 h 29 min, and `signoff run --release`
+on the same database ended `SIGNOFF PASS uplink_dfe: 29 passed`.
+
+Release 2.1 changes the clock tree only: an H-tree from the floorplan with
+copies of the clock gates at its branch and leaf levels (the specification's
+Clocking section, trials in `runs/r20_clock_tree_trials.rst`, picture in
+`runs/r21/clock_tree.png`). For the chip, the clock insertion falls from
+693.3 ps to 304.7 ps at SS (232.2 ps at TT, 191.4 ps at FF), so the chip's tree
+must balance to the new figure and take the new Liberty models. The LEF
+abstract is byte for byte release 2.0's. The integration notes have not been
+renewed for 2.1 yet and still give release 2.0's figures (open, below).
+Release 2.0 (commit 8efcbba, run r19) stays buildable from its commit.
 
 Release 2.0 changes the outline and therefore the LEF abstract: the die is
 224.478 x 187.920 um (core 220.158 x 183.600 um), 1.296 um narrower and 1.620 um
@@ -38,7 +46,7 @@ SS).
 
 ## Targets and results
 
-Figures come from r19 (release 2.0, commit 8efcbba) unless the row names
+Figures come from r21 (release 2.1, commit af9702b) unless the row names
 another run; `runs/` holds the records and `runs/signoff.csv` the figures that the
 sign-off command recorded.
 The sign-off targets are the specification's, kept in
@@ -46,27 +54,28 @@ The sign-off targets are the specification's, kept in
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, every mode | +21.2 ps after extraction | r19 sign-off | met |
-| hold at SS, TT and FF | no negative slack | SS +14.1 ps, TT +16.7 ps, FF +4.4 ps (the FF figure is between registers, +4.4 ps in bare OpenSTA of the views too) | r19 sign-off; r19 views | met |
-| clock port skew | port registers within 50 ps of the mean arrival | SS 47.5 ps, TT 37.4 ps, FF 33.7 ps, none of 454 over | r19 sign-off | met, 2.5 ps to spare at SS |
-| clock slew | at most 60 ps at every corner | 41.8 ps at TT | r19 sign-off | met |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | slew 286.7 ps at SS against 320 ps; capacitance and fanout within | r19 sign-off | met |
-| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6, RTL check 6 of 6 | r19 sign-off | met |
-| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 | r19 sign-off | met |
-| static IR drop | 3% per rail | 0.41% on VDD, 0.38% on VSS (the IR check passes, 2 of 2) | r19 sign-off | met |
-| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r19 gate simulation (18 of 18 runs) | met |
+| core clock, setup | 1.0 GHz at SS, every mode | +51.0 ps after extraction | r21 sign-off | met |
+| hold at SS, TT and FF | no negative slack | SS +28.3 ps, TT +20.0 ps, FF +11.1 ps (the FF figure is between registers, +11.08 ps in bare OpenSTA of the views too) | r21 sign-off; r21 views | met |
+| clock port skew | port registers within 50 ps of the mean arrival | SS 21.4 ps, TT 15.4 ps, FF 12.3 ps, none of 454 over | r21 sign-off | met |
+| clock insertion | (release 2.1 aim: mean at most 500 ps at SS) | 304.7 ps at SS, 191.4 ps at FF (r19: 693.3, 406.6) | r21 sign-off | met |
+| clock slew | at most 60 ps at every corner | 43.3 ps at TT | r21 sign-off | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | slew 285.4 ps at SS against 320 ps; capacitance and fanout within | r21 sign-off | met |
+| equivalence, RTL against netlist | every register and macro input equal | equivalence 6 of 6, RTL check 6 of 6 | r21 sign-off | met |
+| DRC, LVS | no error beyond a stock block's | DRC 3 of 3, LVS 7 of 7 | r21 sign-off | met |
+| static IR drop | 3% per rail | 0.48% on VDD, 0.46% on VSS (the IR check passes) | r21 sign-off | met |
+| latency, DDC to FFT port | constant, at most 20 cycles | 18 in every run, RTL and netlist | bench, r21 gate simulation (18 of 18 runs) | met |
 | DDC input rate | one sample per stream every 4.07 cycles, never stalled | 4.069 cycles | bench `workload` | met |
 | PRB rate | one PRB every 130.7 cycles per stream | 38.65 cycles | bench `workload` | met |
 | size | `STREAMS` 3 to 5, nearest 50,000 cells | 3 streams; 88,701 cells after synthesis | r08 | chosen, frozen |
-| every cell serves the function | no cell with an unused output | 0 of 94,569 cells on the final netlist, 0 on the synthesized netlist | r19, own script | met |
-| utilization | 56% at floorplan | 56.00% with scan flops | r19, own script | met |
+| every cell serves the function | no cell with an unused output | 0 of 91,911 cells on the final netlist, 0 on the synthesized netlist | r21, own script | met |
+| utilization | 56% at floorplan | 56.00% with scan flops, tolerance 0.5 point in both checks | r21, own script | met |
 | outline | rectangle, 1:1 to 1.4:1, fixed at RTL freeze | core 220.158 x 183.600 um, 1.199; die 224.478 x 187.920 um | r19 | met; sized again from the frozen RTL (see above) |
-| SLVT share | at most 32% of cells | 6.68% of 94,977 cells | r19, own script | met |
-| fanout | at most 24 loads on any net, registers cloned | 24 at most | r19, own script | met |
-| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 92.6 ps, from `gain_` to `acc_` | r19, own script | met |
-| scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r19, own script | met |
-| four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | r19, own script (RTL) | met |
-| power | estimate at the workload | 50.0 mW at TT (typical SRAM view, an estimate) | r19 sign-off | recorded |
+| SLVT share | at most 32% of cells | 6.71% of 91,993 cells | r21, own script | met |
+| fanout | at most 24 loads on any net, registers cloned | 24 at most | r21, own script | met |
+| stage balance | `mul_`, `acc_`, `rnd_`, `gain_` worst slacks within 150 ps | 64.2 ps, from `rnd_` to `acc_` | r21, own script | met |
+| scan | every chain shifts | 16 chains along the clock tree, all pass on the final netlist | r21, own script | met |
+| four-state start | no control output unknown after reset, a stream disabled | all seven known in 11,977 cycles | r21, own script (RTL) | met |
+| power | estimate at the workload (release 2.1 aims: clock at most 8.5 mW, total at most 49.0 mW) | 48.6 mW at TT, clock network 8.41 mW (r19: 50.0 and 9.75; typical SRAM view, an estimate) | r21 sign-off | met |
 | coverage, mutants | 90% of lines and branches; the mutant bars | 100% and 100%; mutants pass | r19 sign-off, CI | met |
 
 The latency target is held on the netlist by the gate-level simulation, in which
@@ -80,7 +89,7 @@ Closed:
 - The specification (`doc/specification.rst`), the port and register contract
   (`doc/interface.rst`), the integration notes (`doc/integration.rst`, from
   r19's views) and the design review (`doc/design_review.rst`, R1 to R15 on
-  the plan, R16 to R20 on the 2.0 outline).
+  the plan, R16 to R20 on the 2.0 outline, R21 to R24 on the 2.1 clock tree).
 - The bit-exact reference model (`model/dfe_model_pkg.sv`) and two protocol
   models of the register-ring crossing and the reorder queue (`model/murphi/`,
   `make model`).
@@ -98,11 +107,20 @@ Closed:
   closed at the first attempt.
 - Synthesis leaves no cell whose output drives nothing, and keeps the ring node's
   registers matchable (`-nordff`); equivalence and the RTL check pass.
-- The clock tree from the floorplan (`flow/scripts/cts.tcl`): own trunk and hubs,
-  one driver per region and per interface's port registers, the stream gates and
-  the framer's port-register gate as subtree roots, balanced by the timer, clock
-  buffers upsized to 55 ps of slew at SS, SRAM column gates moved ahead of their
-  registers. Clock slew passes at every corner.
+- The clock tree from the floorplan (`flow/scripts/cts.tcl`, release 2.1): an
+  H-tree of 47 taps from the pin, copies of the stream gates and of the larger
+  gates from synthesis at the branch level, leaf buffers and leaf gate copies
+  sized by their registers, every register seven cells from the pin, taps and
+  port-register branches balanced by the timer, one gate per SRAM moved ahead of
+  its registers. Reviewed before routing (R21 to R24) and judged in eight
+  trials through global routing (r20). In r21: mean insertion 304.7 ps at SS
+  (r19 693.3), clock power 8.41 mW (9.75), total 48.63 mW (50.04), port skew
+  21.4/15.4/12.3 ps (47.5/37.4/33.7), FF hold between registers +11.1 ps
+  (+4.4), 1,627 hold buffers (3,996), detailed routing 1,890 s (4,486).
+- The ECO's port-skew step measures each register as sign-off does (midpoint
+  of early and late, against the mean of all clk registers, at SS, TT and FF)
+  and runs until the worst deviation stops falling (commit 52ff643). On r19's
+  route it ended at 29.1 ps; on r21's nothing was outside its 30 ps.
 - Scan chains restitched along the clock tree, with the cuts moved to put chain
   ends near the port registers' mean clock arrival; the shift simulation passes
   on all 16 chains of the final netlist.
@@ -115,7 +133,8 @@ Closed:
   slew guard reads every pin of a swapped cell's nets after the swap and takes
   back a swap over 288 ps (on r17's route it took back the one swap that had
   left 302.9 ps; r19's worst data slew is 286.7 ps).
-- `SIGNOFF PASS` for `uplink_dfe` from `make signoff` with an empty build: r19
+- `SIGNOFF PASS` for `uplink_dfe` from `make signoff` with an empty build: r21
+  at commit af9702b (with every own script passing), r19
   at commit 8efcbba (with every own script passing), r17
   at commit 3483da9, r14 at commit 0f297b2 and r11 at commit 5ddffa1, each in a clean checkout and with
   the release bars too, r10 at commit 78b284d, and before them on r08's route
@@ -127,9 +146,9 @@ Closed:
   tree and 25 at global routing.
 - The hand-off views (`make views`) with their checks and bad inputs, and the
   report of their figures (`make views-report`).
-- Releases 1.0 (r08), 1.1 (r11), 1.2 (r14), 1.3 (r17) and 2.0 (r19), each from
-  a clean checkout with `make signoff`, and the integration notes renewed from
-  r19's views.
+- Releases 1.0 (r08), 1.1 (r11), 1.2 (r14), 1.3 (r17), 2.0 (r19) and 2.1 (r21),
+  each from a clean checkout with `make signoff`. The integration notes are
+  renewed from r19's views (release 2.0), not yet from r21's.
 - The Liberty models are written without the SDC's driving cells, and the
   integration notes' ideal-edge clock arrivals are measured in the same sessions
   (commits 0dc7e75 and 0869322).
@@ -155,15 +174,16 @@ Open:
 
 - Nothing that a target or a check of the sign-off command fails. `signoff/pending`
   is empty since r19. The weaknesses below are what remains.
+- The integration notes (`doc/integration.rst`) still give release 2.0's
+  figures. Release 2.1's insertion (304.7 ps at SS, 191.4 ps at FF), port
+  timing, FF hold (+11.1 ps) and power (48.63 mW) are in `runs/r21_release_2_1.rst`
+  and in this README, and `make views-report` ran at SS and FF on r21's views,
+  but the notes were not rewritten from it.
 
 Known weaknesses:
 
 - The lock was not compared in r08, because its clone stood outside the project
   folder; r09 compared it (pass).
-- Our two utilization scripts use different tolerances: the floorplan check in
-  CI allows 56% +-1, the sign-off script +-0.5 (the floorplan's rounding only).
-  The specification's "56% starting" names no tolerance. Both pass 56.00% in
-  r19, and only the stricter one failed 55.19% in r17.
 - The ECO judges its work against the flow's SDC with sign-off's `scan_in` input
   delay, and its hold figure at FF was 2.1 ps above sign-off's in r09 (+3.0
   against +0.9 ps), 1.8 ps above in r10 (+5.0 against +3.2 ps) and 1.3 ps
@@ -172,25 +192,8 @@ Known weaknesses:
   r17 (+5.36 against +5.51 ps), and 0.4 ps above in r19 (+4.81 against
   +4.40 ps). Fourteen FF paths stay under the 10 ps in r19, since no data cell
   on them has setup slack to spare.
-- Port skew at SS is 47.5 ps against the 50 ps limit in r19 (r17: 33.1 ps). The
-  ECO's port-skew loop stopped at its limit of eight rounds while the
-  deviation was still falling, and it measures each register's late arrival
-  where sign-off measures the midpoint of early and late. The register furthest
-  out (stream 0's `even_line[161]`, early) has a wide early-to-late spread
-  (602.5 to 689.2 ps), so sign-off puts it 14 ps further from the mean than
-  the ECO saw (`runs/r19_release_2_0.rst`). The ECO was not changed after the
-  release run.
-- The clock tree of r19 arrives about 50 ps later than r17's (693.3 against
-  643.9 ps mean at the port registers at SS), because its stream-gate subtrees
-  took one more delay buffer at the new placement.
-- Hold inside the block at FF is +4.4 ps in r19, between registers (stream
-  2's `even_line[757]` to `pre_a[22]`), by sign-off and by bare OpenSTA of the
-  views; it was +7.1 ps between registers in r15 and +5.5 ps from `frm_ready`
-  in r14, r15 and r17. A chip's flat timing has read hold inside blocks 4 to
-  6 ps worse than the block alone, as much as this margin. A stronger clock
-  driver (`BUFx16f` in place of the SDC's `BUFx4`) left hold between registers
-  unchanged in bare OpenSTA (r15, r19), but no flat timing run of a chip, with
-  its derates and wires, was made here.
+- Hold inside the block at FF is +11.1 ps in r21 between registers (r19:
+  +4.4 ps). No flat timing run of a chip, with its derates and wires, was made.
 - Release 1.2's run (r14) was started at commit f040172 and moved to 0f297b2
   while it built the tree; only the ECO's script differs among the files that
   the flow reads, and the ECO started three hours later (times in the record).
@@ -205,10 +208,14 @@ Known weaknesses:
 - The flow's SDC leaves `scan_en` free and gives its paths five core cycles. The
   scan shift simulation asserts that `scan_en` holds for five cycles around each
   change; nothing else holds the tester to it.
-- The clock tree arrives at about 690 ps at SS (r19), with up to 25 cells from the pin:
-  every region is delayed to the deepest subtree, a stream gate's, whose
-  synthesized clock gates drive up to 1,152 flops each, and TritonCTS adds delay
-  strings on the trunk nets it is told to skip.
+- The clock power of release 2.1 (8.41 mW) meets its 8.5 mW aim with little to
+  spare, and its trial estimates (`runs/r20/clock_power.tcl`) rest on release
+  2.0's workload activity and on r19's ratio of estimate to sign-off.
+- Three SRAM gates of r21 lead their registers by less than the planned 80 ps
+  at SS (12.6 to 44.6 ps in the trial), since the first H-tree level's long
+  nets are barred for slew; hold repair covers their inputs.
+- `scripts/layout_image.tcl` run without `-gui` skips its unit highlights, so
+  the layout pictures up to r21 show no unit colours.
 - The chain cuts move by up to 48 flops each, so chain lengths range from 1,166
   to 1,242 flops (r19).
 - The bench did not catch r06's gated SRAM clock; only the equivalence check
