@@ -50,8 +50,8 @@ and the bench run (``+test=...``) or flow run that covers it.
        and the shared return port stops every stream.
      - serious
      - A PRB of a later symbol closes the current one (held PRBs sent in order,
-       missing ones skipped, sticky error). Duplicates are dropped, and bins are
-       dropped after a reset until a new symbol begins.
+       missing ones skipped, sticky error). Duplicates are dropped, and after a
+       reset each stream drops bins until their symbol number changes.
      - ``+test=prb_errors``, ``+test=resets``
    * - R5
      - With a stream disabled its clock gate is closed, and a core reset never

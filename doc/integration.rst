@@ -257,8 +257,10 @@ earlier may be answered ``ERROR`` and must then be repeated.
 Either reset may also be applied alone. A core reset alone clears the datapath,
 the queues and every programmed register, while the ring node keeps running and
 answers accesses to core registers with ``ERROR``. Software must then reload the
-coefficients, the AGC values and the stream enables. The FFT is not reset with the
-block, so each stream drops returned bins until a new symbol begins, and samples
+coefficients, the AGC values, ``PRB_COUNT`` and the stream enables. With N other
+than 273 the FFT holds its bins until ``PRB_COUNT`` has been written again. The FFT
+is not reset with the block, so each stream drops returned bins until one whose
+symbol number differs from the first bin it took after the reset, and samples
 start again at the first ``sym_strobe`` with a stream enabled. A ring reset alone
 restarts the node and leaves the core running with its registers. A request that
 was open is withdrawn without a response, and a write in it may or may not have
@@ -276,8 +278,9 @@ ring master and software must keep these rules:
   is still answering is dropped and sets ``RING_ERROR.overrun``.
 - A packet keeps ``ring_in_valid`` high for its 6 bytes in a row. The node passes
   packets for other nodes on one cycle later.
-- The node is ready for the next request at most 12 ``ring_clk`` cycles after it
+- The node is ready for the next request at most 13 ``ring_clk`` cycles after it
   has taken one.
+- A packet must not straddle the end of a ring reset.
 - During a core reset the node answers ``ERROR`` for core registers, and nothing is
   written. Its own registers (``NODE_ID``, ``RING_ERROR``) still answer.
 - Coefficients are written into the idle bank, which then becomes active with a

@@ -84,9 +84,12 @@ The core's reset state takes a few ring cycles to cross, so a ring access to a
 core register whose last byte arrives in the first 3 cycles of ``ring_clk`` after
 the core reset ends may still be answered ``ERROR``, with nothing performed.
 Every access whose first byte is sent after the core reset has ended is
-performed. The node is ready for the next request at most 12 ring cycles after
+performed. The node is ready for the next request at most 13 ring cycles after
 it has taken one. These figures hold while ``clk`` runs at least 4 times as fast
 as ``ring_clk``.
+
+The node frames packets from the first byte after a ring reset, so a packet
+must not straddle the end of a ring reset.
 
 DDC input
 ---------
@@ -98,7 +101,8 @@ comes 1, 2 or 3 cycles after the previous taken beat is dropped and sets
 
 Every taken beat is either even or odd. The symbol strobe marks the first taken
 beat at or after the cycle in which ``sym_strobe`` is high, and a marked beat is
-always even. An unmarked beat has the opposite parity of the taken beat before it.
+always even. Each cycle in which ``sym_strobe`` is high is a strobe. An unmarked
+beat has the opposite parity of the taken beat before it.
 The first beat taken after a core reset is odd unless it is marked. A marked beat
 that would have been odd, except the first one after a core reset, sets
 ``ERROR.sym_odd``. Strobes that come while an earlier strobe has not yet marked a
@@ -173,7 +177,7 @@ symbol since the core reset. The law, with P the power, and t, pi and pq the
 stream's live target and programmed complex value (see below):
 
     L = position of the leading one of P (0 for P = 0)
-    f = the 5 bits of P below its leading one, P[L-1:L-5], zero where L < 5
+    f = the 5 bits of P below its leading one, P[L-1:L-5], with bits below P[0] taken as 0
     k = 32 * (L mod 2) + f
     m = ISQRT(k) = floor(sqrt(floor(2^30 / ((65 + 2 * (k mod 32)) * 2^(k div 32)))))
     s = min(max(floor(L / 2) - t, 0), 15)
@@ -189,7 +193,8 @@ next marked beat the three staged values are copied to the live ones and the bit
 clears, whether or not the stream is active. The copy is made in the cycle in
 which the gain law for the marked beat's slot starts, 9 cycles after the marked beat was
 on ``ddc_data``, so the law for that slot and every later one uses the new values,
-and no law ever sees a mix of old and new. A marked beat whose slot is dropped
+and no law ever sees a mix of old and new. The copy takes every commit that has
+reached the core by the copy's cycle. A marked beat whose slot is dropped
 (see DDC input) makes no copy, which then waits for the next marked beat. While the bit is set, a write to the
 stream's staged registers is refused (status ``REFUSED``, ``ERROR.agc_refused``
 set, the register keeps its value), and a second commit has no effect. After a
@@ -302,7 +307,8 @@ Register ring
 -------------
 
 The ring carries packets of 6 bytes, with ``ring_in_valid`` high for 6
-consecutive cycles. A byte offered while ``ring_in_valid`` is low is ignored.
+consecutive cycles. Packets may follow each other with no idle cycle. A byte
+offered while ``ring_in_valid`` is low is ignored.
 
 ====  =================================================================
 byte  content
@@ -334,19 +340,21 @@ status  name        meaning
 
 Requests carry status 0. The ring master keeps at most one request open on the
 ring. A packet that arrives while the node is still answering a request (from
-the request's last byte to the response's last byte) is dropped and sets
-``RING_ERROR.overrun``. A packet cut short by ``ring_in_valid`` going low is
+the request's last byte to the response's last byte, both included) is dropped
+and sets ``RING_ERROR.overrun``. A packet cut short by ``ring_in_valid`` going low is
 dropped and sets ``RING_ERROR.short``, whatever its node. Bytes of such a packet
 for another node that have already been passed on stay passed on. The node
 decodes the register map itself, so an unmapped address is answered
-``UNMAPPED`` even while the core is in reset.
+``UNMAPPED`` even while the core is in reset. A read returns the register's value
+in a cycle between the request's last byte and the response's first byte.
 
 Register map
 ------------
 
 Registers are 16 bits wide. Unused bits read 0 and ignore writes. RO registers
 ignore writes and answer ``OK``. W1C bits are cleared by writing 1; an event in
-the same cycle as the clear leaves the bit set. Addresses are hexadecimal.
+the same cycle as the clear leaves the bit set. Addresses are hexadecimal. Reset
+values of four digits are hexadecimal, the others decimal.
 
 ==============  ================  ======  =========  ==============================================
 address         name              access  reset      content
@@ -401,5 +409,6 @@ Where requests meet
   earlier, and later beats alternate from the marked beat.
 - DDC beats fewer than 4 cycles apart: the later beat is dropped and
   ``ERROR.ddc_early`` is set.
-- A framer stall never stops the DDC side. It holds off the bin port once the
-  queues have no room.
+- A framer stall never stops the DDC side. Only PRBs out of order wait in the
+  slots, so a framer stall can hold off the bin port after a few PRBs while
+  slots are free. Nothing is lost.

@@ -306,13 +306,16 @@ in order, the first PRB of a later symbol proves that the current one is finishe
 The read side then sends what it holds of the old symbol in order, skips the
 missing PRBs, frees their slots and sets a sticky error. A duplicate PRB is
 dropped with a sticky error. The FFT is not reset with the block, and after a core
-reset each stream drops bins until a new symbol begins.
+reset each stream drops its bins until one whose symbol number differs from the
+first bin it took after the reset. A symbol that the FFT starts right after the
+reset is therefore dropped whole, and so is the first symbol after power-up.
 
 The framer serves the streams round-robin, two beats per PRB, with carrier, symbol
 and PRB on both beats. A skid register behind each output register takes the beat
 in flight when the framer stalls. ``frm_ready`` then only drives the output
-enables, and the queues see registered handshakes. At 5% of its port it is never the bottleneck, and a framer
-stall reaches the bin port only once the queues are full.
+enables, and the queues see registered handshakes. At 5% of its port it is never the
+bottleneck. Only PRBs out of order wait in the slots, so a framer stall can hold
+off the bin port after a few PRBs while slots are free. Nothing is lost.
 
 Register ring
 ~~~~~~~~~~~~~

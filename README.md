@@ -54,8 +54,8 @@ The sign-off targets are the specification's, kept in
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, every mode | +51.0 ps after extraction | r21 sign-off | met |
-| hold at SS, TT and FF | no negative slack | SS +28.3 ps, TT +20.0 ps, FF +11.1 ps (the FF figure is between registers, +11.08 ps in bare OpenSTA of the views too) | r21 sign-off; r21 views | met |
+| core clock, setup | 1.0 GHz at SS, every mode | +51.0 ps after extraction (paths into and out of the SRAMs on the kit's typical-only view derated by 10%, an estimate) | r21 sign-off | met |
+| hold at SS, TT and FF | no negative slack | SS +28.3 ps, TT +20.0 ps, FF +11.1 ps (the FF figure is between registers, +11.08 ps in bare OpenSTA of the views too; SRAM paths on the typical-only view, an estimate) | r21 sign-off; r21 views | met |
 | clock port skew | port registers within 50 ps of the mean arrival | SS 21.4 ps, TT 15.4 ps, FF 12.3 ps, none of 454 over | r21 sign-off | met |
 | clock insertion | (release 2.1 aim: mean at most 500 ps at SS) | 304.7 ps at SS, 191.4 ps at FF (r19: 693.3, 406.6) | r21 sign-off | met |
 | clock slew | at most 60 ps at every corner | 43.3 ps at TT | r21 sign-off | met |
