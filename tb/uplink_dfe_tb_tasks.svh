@@ -515,6 +515,27 @@
         wait_beats(beats - 1);
     endtask
 
+    // The next beat, which must come out even (or be marked, with mark_first),
+    // is followed 7 cycles later by a beat that a strobe in its own cycle marks
+    // as odd. Needs DDC_FIXED at a spacing of 4, which then goes on.
+    task automatic odd_strobe_after_seven(input bit mark_first, output longint even_cycle);
+        ddc_spacing = 7;
+        if (mark_first) begin
+            start_symbol(PARITY_ANY);
+        end else begin
+            wait_beats(1);
+        end
+        ddc_spacing = 4;
+        even_cycle = last_taken_cycle;
+        if (last_even_cycle != even_cycle) begin
+            fail($sformatf("the beat at cycle %0d ahead of the odd strobe is not even", even_cycle));
+        end
+        start_symbol(PARITY_ODD);
+        if (marked_beat_cycle != even_cycle + 7) begin
+            fail($sformatf("odd strobe marked the beat at cycle %0d, not %0d", marked_beat_cycle, even_cycle + 7));
+        end
+    endtask
+
     // the amplitudes of every stream change together at the next marked beat
     function automatic void amplitude_at_next_mark(int stream, int value);
         ddc_amplitude_next[stream] = value;

@@ -384,6 +384,53 @@
         strobe_ahead(lead, PARITY_ANY, first_beat, "the first beat after a core reset");
     endtask
 
+    // A short core reset while beats keep coming every 4 cycles. rst_n goes low
+    // for low_cycles cycles, starting due cycles before a sample would leave.
+    // With one cycle and due 3, the core is in reset for a single cycle and the
+    // sample would leave in the first cycle after it. Beats go on through the
+    // reset to idle streams, so any sample before the next marked beat fails.
+    task automatic short_core_reset(int low_cycles, int due, int lead);
+        longint even_beat;
+        longint release_cycle;
+        int errors_before;
+        int resets_before;
+        bit sample_due;
+
+        errors_before = error_count;
+        resets_before = core_reset_count;
+        wait_beats(1);
+        while (next_beat_even) begin
+            wait_beats(1);
+        end
+        even_beat = last_even_cycle;
+        sample_due = 1'b0;
+        foreach (front.expected[i]) begin
+            sample_due |= front.expected[i].beat_cycle == even_beat && front.expected[i].lane_valid != '0;
+        end
+        if (!sample_due) begin
+            fail($sformatf("no sample expected for the even beat at cycle %0d ahead of the short reset", even_beat));
+        end
+
+        wait_cycle(even_beat + LATENCY - due);
+        rst_n = 1'b0;
+        repeat (low_cycles) begin
+            @(negedge clk);
+        end
+        rst_n = 1'b1;
+        release_cycle = cycle;
+        wait_cycle(release_cycle + 2);
+        if (core_reset_count != resets_before + 1) begin
+            fail($sformatf("rst_n low for %0d cycles did not reset the core", low_cycles));
+        end
+
+        // streams stay idle until the next marked beat
+        load_next_bank(stimulus::random_set(12000));
+        reg_write(ADDR_STREAM_ENABLE, ALL_STREAMS);
+        strobe_ahead(lead, PARITY_ANY, -1, "the first marked beat after a short core reset");
+        $display("rst_n low %0d cycles from cycle %0d, %0d cycles before the sample of the beat at cycle %0d was due: no sample until the next marked beat, samples matched: %0s",
+                 low_cycles, even_beat + LATENCY - due, due, even_beat, error_count == errors_before ? "pass" : "FAIL");
+    endtask
+
     task automatic test_resets();
         watchdog_cycles = 150000;
         bring_up(SHORT_PRBS, ALL_STREAMS, stimulus::halfband());
@@ -417,6 +464,16 @@
         for (int lead = 0; lead <= 3; lead++) begin
             first_symbol_after_reset(lead);
         end
+
+        // short resets, the due sample during or just after them
+        short_core_reset(1, 3, 0);
+        short_core_reset(1, 4, 1);
+        short_core_reset(1, 5, 2);
+        short_core_reset(2, 3, 3);
+        short_core_reset(2, 4, 0);
+        short_core_reset(3, 3, 1);
+        short_core_reset(3, 5, 2);
+        reg_write(ADDR_PRB_COUNT, 16'(SHORT_PRBS));
         ddc_restart_at(cycle + 2);
         ddc_mode = DDC_AIR_RATE;
         prime_bins();
@@ -426,8 +483,8 @@
             run_symbol(40);
         end
         finish_test();
-        if (core_reset_count != 7 || ring_reset_count != 1) begin
-            fail($sformatf("expected 7 core resets and 1 ring reset, saw %0d and %0d",
+        if (core_reset_count != 14 || ring_reset_count != 1) begin
+            fail($sformatf("expected 14 core resets and 1 ring reset, saw %0d and %0d",
                            core_reset_count, ring_reset_count));
         end
         if (bins_first_cycle_taken < 2 || beats_first_cycle_after_reset < 2) begin
@@ -811,6 +868,133 @@
                  64, error_count == errors_before ? "pass" : "FAIL");
     endtask
 
+    // traffic stopped and drained, then a core reset
+    task automatic quiet_core_reset();
+        longint release_cycle;
+        ddc_mode = DDC_OFF;
+        drain_bins();
+        core_reset_hold(4, release_cycle);
+        wait_cycle(release_cycle + 2);
+    endtask
+
+    // every stream's input at (1000, -700), beats every 4 cycles from 4 cycles on
+    task automatic start_constant_input();
+        for (int s = 0; s < STREAMS; s++) begin
+            ddc_constant[s] = {16'(-700), 16'(1000)};
+        end
+        ddc_pattern = PATTERN_CONSTANT;
+        ddc_spacing = 4;
+        ddc_restart_at(cycle + 4);
+        ddc_mode = DDC_FIXED;
+    endtask
+
+    // odd strobe 7 cycles after an even beat, noise on every stream
+    task automatic agc_odd_strobe_noise();
+        longint even_cycle;
+        int errors_before;
+
+        errors_before = error_count;
+        load_next_bank(stimulus::random_set(4000));
+        for (int s = 0; s < STREAMS; s++) begin
+            program_agc(s, int'($urandom_range(4095)) - 2048, int'($urandom_range(4095)) - 2048, LOW_TARGET);
+            amplitude_at_next_mark(s, 2000 + 1000 * s);
+        end
+        ddc_pattern = PATTERN_NOISE;
+        ddc_spacing = 4;
+        ddc_mode = DDC_FIXED;
+        run_symbol(24);
+        run_symbol(24);
+        while (!next_beat_even) begin
+            wait_beats(1);
+        end
+        odd_strobe_after_seven(1'b0, even_cycle);
+        settle();
+        check_status();
+        run_symbol(24);
+        settle();
+        check_status();
+        ddc_restart_at(cycle + 2);
+        ddc_mode = DDC_AIR_RATE;
+        $display("agc odd strobe 7 cycles after the even beat at cycle %0d, noise: slot kept, law on the whole symbol, samples matched: %0s",
+                 even_cycle, error_count == errors_before ? "pass" : "FAIL");
+    endtask
+
+    // After a core reset, with only the centre tap at 32767 and every input at
+    // (1000, -700), the first nonzero filter output is the 13th slot's, because
+    // the centre tap reads the odd sample of 12 slots before. Symbols of 8 and 16
+    // beats put that slot on the even beat after the second symbol, and the beat
+    // 7 cycles later is marked as odd. The law there runs on that one slot's power.
+    // The law on that power has L = 20 and f = 13, so ISQRT is 3435 and the gain
+    // for a programmed 1024 is 3435 * 1024 / 4096, rounded down.
+    localparam longint SEVEN_POWER = 1000 * 1000 + 700 * 700;
+    localparam int SEVEN_GAIN = 858;
+
+    task automatic agc_odd_strobe_centre();
+        coefficient_set_t centre;
+        longint even_cycle;
+        int errors_before;
+
+        errors_before = error_count;
+        quiet_core_reset();
+        centre = stimulus::constant_set(16'h0);
+        centre[12] = 16'h7fff;
+        load_next_bank(centre);
+        reg_write(ADDR_STREAM_ENABLE, 16'h0001);
+        start_constant_input();
+        run_symbol(8, PARITY_ANY);
+        run_symbol(16);
+        odd_strobe_after_seven(1'b0, even_cycle);
+        settle();
+
+        reg_read(ADDR_ERROR);
+        check_agc_registers(0);
+        if (front.power_last[0] != SEVEN_POWER || front.gain_i[0] != SEVEN_GAIN || front.gain_q[0] != 0
+            || front.gain_shift[0] != 0) begin
+            fail($sformatf("centre tap case: model law on power %0d gave (%0d, %0d) shift %0d, not %0d and (%0d, 0) shift 0",
+                           front.power_last[0], front.gain_i[0], front.gain_q[0], front.gain_shift[0],
+                           SEVEN_POWER, SEVEN_GAIN));
+        end
+        wait_beats(16);
+        $display("agc odd strobe 7 cycles after the even beat at cycle %0d, centre tap: law on power %0d, samples matched: %0s",
+                 even_cycle, front.power_last[0], error_count == errors_before ? "pass" : "FAIL");
+    endtask
+
+    // The same 7 cycles between the first two marked beats after a core reset.
+    // Only pair 0 is set, so the first slot's output is its own input. Target 0
+    // gives shift 10, where the samples after the law show its gain unsaturated.
+    task automatic agc_odd_strobe_first();
+        coefficient_set_t pair;
+        longint even_cycle;
+        int errors_before;
+
+        errors_before = error_count;
+        quiet_core_reset();
+        pair = stimulus::constant_set(16'h0);
+        pair[0] = 16'h7fff;
+        load_next_bank(pair);
+        for (int s = 0; s < STREAMS; s++) begin
+            program_agc(s, 1024, 0, 0);
+        end
+        reg_write(ADDR_STREAM_ENABLE, ALL_STREAMS);
+        start_constant_input();
+        odd_strobe_after_seven(1'b1, even_cycle);
+        settle();
+
+        reg_read(ADDR_ERROR);
+        for (int s = 0; s < STREAMS; s++) begin
+            check_agc_registers(s);
+            if (front.power_last[s] != SEVEN_POWER || front.gain_i[s] != SEVEN_GAIN || front.gain_q[s] != 0
+                || front.gain_shift[s] != 10) begin
+                fail($sformatf("first marks case: stream %0d model law on power %0d gave (%0d, %0d) shift %0d",
+                               s, front.power_last[s], front.gain_i[s], front.gain_q[s], front.gain_shift[s]));
+            end
+        end
+        wait_beats(16);
+        ddc_pattern = PATTERN_NOISE;
+        $display("agc odd strobe 7 cycles after the first marked beat at cycle %0d: law on its slot's power, samples matched: %0s",
+                 even_cycle, error_count == errors_before ? "pass" : "FAIL");
+    endtask
+
     // gain law at symbol boundaries, most of them in an 8-cycle slot
     task automatic test_agc();
         int low [STREAMS];
@@ -887,6 +1071,9 @@
         check_status();
         agc_digit_sweep();
         agc_table_sweep();
+        agc_odd_strobe_noise();
+        agc_odd_strobe_centre();
+        agc_odd_strobe_first();
         finish_test();
     endtask
 
