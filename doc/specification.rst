@@ -215,6 +215,11 @@ enters the gain multiply 8 cycles after the last one did, so the law has the 5
 cycles in between. A 9-cycle slot gives one cycle more, which the design does not
 rely on. This window is finding R1 of the design review.
 
+A marked beat 7 cycles after an even beat starts its law in the very cycle in which
+the earlier slot's power sum is added, so the snapshot in cycle 1 reads the power
+together with the sum that lands in that cycle. Beats 4 to 6 cycles apart drop the
+earlier slot, and from 8 cycles on its sum is in the power register in time.
+
 =====  ========================================================================
 cycle  work in ``agc_gain``
 =====  ========================================================================
@@ -356,6 +361,13 @@ open request and leaves the core running with its registers. A core reset alone
 clears the datapath, the queues and the registers, drops DDC beats and holds
 ``fft_bin_ready`` and ``frm_valid`` low. The interface specification gives both
 cases in full, with the first access after each reset.
+
+The output registers of the FFT sample bus, the framer and the ring clear from the
+port stage of their reset as well as from their unit's stage. They are then clear
+from the first cycle of a reset to its last, also after a one-cycle pulse, when the
+registers that feed them still hold their last values in the cycle after the port
+stage. ``fft_bin_ready`` falls at the port stage too and rises in the first cycle
+after the reset.
 
 Each stream has its own clock gate. It is enabled while the stream is on or the
 core reset is active, because a closed gate would keep a synchronous reset out and

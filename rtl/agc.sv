@@ -28,6 +28,9 @@ module agc (
     logic [43:0]      power_acc;
     logic             power_full;
     logic             power_seen;
+    logic [43:0]      power_landing;
+    logic             power_full_landing;
+    logic             power_seen_landing;
     logic [1:0][17:0] booth_i;
     logic [1:0][17:0] booth_q;
     logic [1:0][3:0]  shift;
@@ -38,9 +41,9 @@ module agc (
         .clk           (clk),
         .reset         (reset),
         .law_start     (law_start),
-        .power_seen    (power_seen),
-        .symbol_power  (power_acc),
-        .power_full    (power_full),
+        .power_seen    (power_seen_landing),
+        .symbol_power  (power_landing),
+        .power_full    (power_full_landing),
         .prog_i        (prog_i),
         .prog_q        (prog_q),
         .target        (target),
@@ -338,10 +341,17 @@ module agc (
         end
     end
 
+    // The law reads the power with the sum that lands in its first cycle. A marked beat 7
+    // cycles after an even beat starts its law in the very cycle in which that slot's squares
+    // are added.
+    assign power_landing = gain_sum_valid ? {power_top, power_mid[15:0], power_low} : power_acc;
+    assign power_full_landing = gain_sum_valid ? !power_restart && (power_full || (power_mid[16] && power_top_ones)) : power_full;
+    assign power_seen_landing = power_seen || gain_sum_valid;
+
     always_ff @(posedge clk) begin
         if (gain_sum_valid) begin
-            power_acc <= {power_top, power_mid[15:0], power_low};
-            power_full <= !power_restart && (power_full || (power_mid[16] && power_top_ones));
+            power_acc <= power_landing;
+            power_full <= power_full_landing;
         end
         power_top_next <= power_acc[43:32] + 12'd1;
         power_top_ones <= &power_acc[43:32];

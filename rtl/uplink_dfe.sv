@@ -209,13 +209,12 @@ module uplink_dfe #(
         );
     end
 
-    // The output register takes the port stage of the core reset, so it is clear in the first
-    // reset cycle.
     fft_out #(
         .STREAMS (STREAMS)
     ) u_fft_out (
         .clk               (clk),
-        .reset             (rst_port_q),
+        .reset             (reset_front),
+        .early_reset       (rst_port_q),
         .lane_valid        (lane_valid),
         .lane_sym_start    (lane_sym_start),
         .lane_data         (lane_data),
