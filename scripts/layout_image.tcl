@@ -1,6 +1,8 @@
 # Picture of a database: flops coloured by unit, SRAMs, pins, no power grid, signal routing if
 # IMAGE_ROUTING is 1.
-# openroad -gui runs it through gui::show; IMAGE_DB and IMAGE_FILE name the input and the PNG.
+# IMAGE_DB and IMAGE_FILE name the input and the PNG, IMAGE_RESOLUTION its um per pixel (0.2).
+# The highlights need the GUI, so it runs as
+#   QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/layout_image.tcl
 read_db $::env(IMAGE_DB)
 
 set units {
@@ -40,5 +42,11 @@ if {[info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING)} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
 }
-save_image -resolution 0.2 $::env(IMAGE_FILE)
+# The offscreen GUI has no window to fit, so the die is given as the area.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $micron}}]
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.2}]
+save_image -resolution $resolution -area $area $::env(IMAGE_FILE)
 exit
