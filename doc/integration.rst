@@ -4,24 +4,26 @@ Guanabana-DFE integration notes
 ``uplink_dfe`` is one flat hard block with six SRAM macros inside, placed once on
 the chip. Its die is 224.478 by 187.920 um, a core of 220.158 by 183.600 um with a
 margin of 2.16 um on every side, and the LEF gives it as
-``SIZE 224.478 BY 187.92``. Release 2.0 changes the outline from release 1.3's
-die of 225.774 by 189.540 um, so the chip floorplan must take release 2.0's LEF
-abstract. DDC samples enter on the west edge and filtered samples leave north
+``SIZE 224.478 BY 187.92``. This outline, the pins and the supply straps are
+release 2.0's, and release 2.0 changed them from release 1.3's die of 225.774 by
+189.540 um, so a chip floorplan of release 1.3 must take the newer LEF abstract. DDC samples enter on the west edge and filtered samples leave north
 to the FFT. The FFT's bins come back on the north edge, and compressed PRBs leave
 east to the framer. The clocks, the resets, the register ring and the scan ports
 are on the south edge. The ports, registers and behaviour are specified in the
 interface specification, and the floorplan, clocking and budgets are derived in
 the specification.
 
-Every figure here is from run r19, the release run of 2.0 (commit 8efcbba): the
-frozen RTL (6b158c6) taken to GDS by ``make signoff`` in a clean clone with an
-empty build, with the views that its ``make views`` wrote, read by
-``make views-report`` (one corner per session) unless a figure names sign-off or
-an earlier run. ``make signoff`` ended ``SIGNOFF PASS`` with 28 checks, and every
-one of our own scripts passes, including the utilization check at 56.00%.
-``signoff run --release`` on the same database ended ``SIGNOFF PASS`` with 29
-checks, so the block is signed off. Release 1.3 can still be built from its
-commit 3483da9, and its notes are in the git history. The README lists what is
+Every figure here is from run r22, the release run of 2.2 (commit 5116cf1, RTL
+of 5a84e4e), with the views that its ``make views`` wrote, read by
+``make views-report`` (one corner per session) unless a figure names sign-off.
+``make signoff`` ended ``SIGNOFF PASS`` with 28 checks, and every one of our own
+scripts passes, including the utilization check at 56.25%. ``signoff run
+--release`` on the same database ended ``SIGNOFF PASS`` with 29 checks, so the
+block is signed off. Releases 2.1 (commit af9702b) and 2.0 (commit 8efcbba) can
+still be built from their commits, and their notes are in the git history. Release
+2.2 mends two faults of the FFT sample port (a sample from before a one-cycle core
+reset, and the gain law after a strobe on an odd beat 7 cycles after an even
+beat), so earlier releases must not be used. The README lists what is
 still open. The Liberty models of releases 1.0 and 1.1 counted the SDC's input
 driver into every arc, which made hold at the block's inputs look up to 16 ps
 better than it is, so they must not be used.
@@ -136,16 +138,16 @@ clocked ahead of their registers on purpose (see Clocking in the specification).
 figure (ps, capacitance in fF)                 ``clk``     ``clk``     ``ring_clk``  ``ring_clk``
                                                SS          FF          SS            FF
 =============================================  ==========  ==========  ============  ============
-pin capacitance                                2.42        2.88        9.89          10.20
-mean arrival, ``func``, SDC conditions         693.3       406.6       163.5         93.5
-mean arrival, ``shift``, SDC conditions        717.4       425.8       158.5         90.7
-mean arrival, ideal edge, no derate            663.1       392.8       120.9         75.7
-earliest and latest sink, ideal edge, rising   569 to 734  338 to 440  112 to 130    70 to 81
+pin capacitance                                2.42        2.88        9.03          9.33
+mean arrival, ``func``, SDC conditions         302.4       189.3       129.1         73.5
+mean arrival, ``shift``, SDC conditions        302.8       189.3       131.0         75.3
+mean arrival, ideal edge, no derate            272.1       175.4       88.0          56.1
+earliest and latest sink, ideal edge, rising   204 to 312  132 to 199  83 to 99      52 to 63
 =============================================  ==========  ==========  ============  ============
 
 The capacitances and the earliest and latest sink come from the Liberty models.
-The mean arrivals in SDC conditions are the ones that sign-off reports (693.3 ps
-at SS in ``func`` in r19) and that the SDC headers list. They take the SDC's
+The mean arrivals in SDC conditions are the ones that sign-off reports (302.4 ps
+at SS in ``func`` in r22) and that the SDC headers list. They take the SDC's
 ``BUFx4_ASAP7_75t_L`` driver and 10 fF load at the clock pin and lie midway
 between the early and the late derated arrival of each register. The ideal-edge
 means were measured in the sessions that wrote the models, with no driver and no
@@ -167,13 +169,13 @@ at the pin. The flow counts each budget from the clock's arrival at the register
 nearest the mean, and once the derates apply OpenSTA takes the late arrival of that
 register for the ``-max`` delays and the early one for the ``-min`` delays. Each
 number adds that arrival to an input's budget or subtracts it from an output's,
-the late one at SS (737.1 ps for ``clk`` in ``func``) and the early one at FF
-(381.5 ps), and its comment gives the arithmetic. The SDCs therefore reproduce the
+the late one at SS (325.5 ps for ``clk`` in ``func``) and the early one at FF
+(175.2 ps), and its comment gives the arithmetic. The SDCs therefore reproduce the
 flow's port timing for setup at SS and for hold at FF. In r06 they gave the same
 worst slack as the flow's ``func.sdc`` and ``shift.sdc`` for every interface
 within 1.6 ps; that comparison was not repeated on later views. Sign-off also
 checks hold at SS, and no single
-number can serve both corners. At SS the ``-min`` numbers are about 268 ps early,
+number can serve both corners. At SS the ``-min`` numbers are about 104 ps early,
 so the inputs fail hold by that much and the outputs pass too easily. Setup at FF
 is off the same way, by the difference of the late arrivals. To time those
 corners, take the arrivals for that corner from the SDC's header.
@@ -196,15 +198,15 @@ interface           ports                        outside  left    used  used  ho
                                                  delay    inside  SS    FF    margin    margin    SS, FF
                                                                               SS        FF
 ==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
-DDC                 ``ddc_valid``, ``ddc_data``  400      570     319   144   153       66        133, 28
-bin return          ``fft_bin_*`` inputs         450      520     351   151   140       58        48, 21
-framer              ``frm_ready``                500      470     302   169   110       53        69, 15
-symbol strobe       ``sym_strobe``               550      420     207   101   139       69        100, 31
-core reset          ``rst_n``                    550      420     256   128   164       72        48, 34
-register ring       ``ring_rst_n``,              4000     5700    478   260   39        25        5153, 25
+DDC                 ``ddc_valid``, ``ddc_data``  400      570     288   136   103       47        205, 32
+bin return          ``fft_bin_*`` inputs         450      520     249   114   78        32        195, 17
+framer              ``frm_ready``                500      470     311   160   101       46        81, 31
+symbol strobe       ``sym_strobe``               550      420     177   83    112       50        171, 35
+core reset          ``rst_n``                    550      420     296   132   168       84        47, 69
+register ring       ``ring_rst_n``,              4000     5700    493   255   30        16        5141, 18
                     ``ring_in_*``
-scan, ``clk``       ``scan_in[14:0]``            550      420     284   142   128       55        21, 17
-scan, ``ring_clk``  ``scan_in[15]``              550      9150    249   115   175       78        8845, 77
+scan, ``clk``       ``scan_in[14:0]``            550      420     337   155   95        50        4, 37
+scan, ``ring_clk``  ``scan_in[15]``              550      9150    232   106   159       69        8866, 70
 ==================  ===========================  =======  ======  ====  ====  ========  ========  ===========
 
 Outputs, in ps:
@@ -213,30 +215,32 @@ Outputs, in ps:
 interface           ports                    outside  left    used  used  SDC slack
                                              delay    inside  SS    FF    SS, FF
 ==================  =======================  =======  ======  ====  ====  ===========
-FFT samples         ``fft_out_*``            450      520     182   87    337, 46
-bin return          ``fft_bin_ready``        450      520     198   106   320, 85
-framer              ``frm_*`` outputs        500      470     177   90    292, 22
-register ring       ``ring_out_*``           4000     5700    226   112   5463, 69
-scan, ``clk``       ``scan_out[14:0]``       550      420     255   163   139, 60
-scan, ``ring_clk``  ``scan_out[15]``         550      9150    135   72    8981, 71
+FFT samples         ``fft_out_*``            450      520     202   98    315, 46
+bin return          ``fft_bin_ready``        450      520     213   104   303, 83
+framer              ``frm_*`` outputs        500      470     175   85    293, 45
+register ring       ``ring_out_*``           4000     5700    251   123   5437, 80
+scan, ``clk``       ``scan_out[14:0]``       550      420     220   129   131, 62
+scan, ``ring_clk``  ``scan_out[15]``         550      9150    137   70    8983, 65
 ==================  =======================  =======  ======  ====  ====  ===========
 
-In the models the scan inputs on ``clk`` and the bin return use the largest
-shares of their inside time, 284 of 420 ps and 351 of 520 ps at SS. The framer's
-``frm_ready`` has the least hold slack at FF in the SDC timing, 15 ps. Sign-off's
-worst hold at FF is +4.4 ps in r19, between two registers of stream 2's half-band
-filter (``even_line[757]`` to ``pre_a[22]``). Hold between registers at FF was
-also measured in bare OpenSTA on release 2.0's views, with the clock port driven
-by the SDC's ``BUFx4_ASAP7_75t_L`` and by a ``BUFx16f_ASAP7_75t_L``, and it is
-+4.4 ps on the same path with either driver. r15 measured +7.1 ps on an earlier
-route. In the same sessions the path from ``frm_ready`` to the framer's skid
-register has +15.1 ps with the ``BUFx4`` and +24.4 ps with the ``BUFx16f``.
+In the models the scan inputs on ``clk`` and the framer's ``frm_ready`` use the
+largest shares of their inside time, 337 of 420 ps and 311 of 470 ps at SS. In the
+SDC timing the scan input ``scan_in[0]`` has the least setup slack, 4 ps at SS in
+``func``, on its path to the first flop of chain 0 in stream 0's filter, and the
+bin return has the least hold slack at FF, 17 ps. Sign-off's worst hold at FF is
++10.2 ps in r22, from the DDC input register ``ddc_q[75]`` to stream 2's
+``even_line[11]``. Hold between registers at FF was also measured in bare
+OpenSTA on r22's views (``runs/r15/clock_driver_hold.tcl``), with the clock port
+driven by the SDC's ``BUFx4_ASAP7_75t_L``, by a ``BUFx16f_ASAP7_75t_L`` and by an
+ideal edge, and it is +10.2 ps on the same path in each case. In the same sessions
+the path from ``frm_ready`` to the framer's skid register has +52.5 ps with the
+``BUFx4`` and +61.8 ps with the ``BUFx16f``.
 Flat timing of a chip has read hold inside a block 4 to 6 ps worse than the
 block alone, which is as much as this margin, so the chip's flat timing must
 check hold inside the block at FF. It was not run here.
 The models show larger hold margins than the SDC timing because they have no
 derates. The slowest input is ``scan_en``, whose
-paths need 804 ps after the mean arrival at SS. The flow gives them five
+paths need 794 ps after the mean arrival at SS. The flow gives them five
 core cycles, and the stand-alone SDCs hold ``scan_en`` constant in each mode (see
 Scan).
 
@@ -293,22 +297,17 @@ Scan
 
 Every flop is a scan flop, stitched into 16 chains. Chains 0 to 14 shift on
 ``clk`` and are stitched along the clock tree, so that neighbours share a leaf
-clock net, with their ends moved by up to 48 flops towards the port registers'
-clock; chain 15 shifts on ``ring_clk``. ``uplink_dfe.chains`` lists each chain
+clock net, and a cut between two chains can move by up to 48 flops to put their
+ends near the port registers' clock (in r22 no cut had to move). Chain 15 shifts on
+``ring_clk``. ``uplink_dfe.chains`` lists each chain
 with its first and last flop, and the netlist carries the order.
 
 =========  ============  ======  =================================
 chains     clock         flops   ``scan_out`` against ``scan_in``
 =========  ============  ======  =================================
-0 and 1    ``clk``       1,204   same polarity
-2          ``clk``       1,242   same polarity
-3          ``clk``       1,166   same polarity
-4 to 7     ``clk``       1,204   same polarity
-8 to 10    ``clk``       1,203   inverted
-11         ``clk``       1,212   same polarity
-12         ``clk``       1,194   same polarity
-13 and 14  ``clk``       1,203   inverted
-15         ``ring_clk``  64      same polarity
+0 to 9     ``clk``       1,204   same polarity
+10 to 14   ``clk``       1,203   inverted
+15         ``ring_clk``  63      inverted
 =========  ============  ======  =================================
 
 The scan flop (SDFH) has only an inverting output, so each flop inverts the bit
@@ -329,7 +328,7 @@ Shift mode is ``scan_en`` at 1 with both clocks at up to 200 MHz, as
 The five-cycle rule holds for every change of ``scan_en``: no edge of ``clk`` or
 ``ring_clk`` may come within five core cycles (5 ns) after it, and ``scan_en`` must
 not change again in that time. The flow times ``scan_en`` paths as five core
-cycles long, and they need 804 ps at SS, more than one cycle. The stand-alone SDCs
+cycles long, and they need 794 ps at SS, more than one cycle. The stand-alone SDCs
 hold ``scan_en`` constant in each mode, so the chip's own SDC must carry that
 exception for the path from its scan controller, and the tester must keep the
 rule. Only the scan shift simulation checks it here.
@@ -343,21 +342,21 @@ apart, and each ``VDD`` strap lies 0.64 um east of a ``VSS`` strap, from x = 2.8
 (``VSS``) to 220.072 um (``VDD``). The block routes nothing above M7.
 
 The chip grid on M8 and M9 must drop vias onto every one of the 42 straps.
-Sign-off feeds each net over its M7 pins, and found a static drop of 0.41% on
-``VDD`` (2.9 mV of 0.7 V) and 0.38% on ``VSS`` at the sustained workload in r19,
+Sign-off feeds each net over its M7 pins, and found a static drop of 0.48% on
+``VDD`` (3.4 mV of 0.7 V) and 0.45% on ``VSS`` at the sustained workload in r22,
 against a limit of 3% per rail. The drop of the chip grid down to the straps comes on top of
 that and is the chip's to budget. Inside the block the M1 and M2 rails of each row
 are joined by one V1 cut every 0.54 um. Release 1.2 (r14) had a cut every 36 nm
 and a drop of 0.66% on ``VDD`` and 0.64% on ``VSS``.
 
-At the sustained workload the block draws 50.0 mW at TT (r19 sign-off, the
+At the sustained workload the block draws 48.8 mW at TT (r22 sign-off, the
 workload simulated on the final netlist with extracted parasitics, 100% of pins
-annotated), of which 13.0 mW are the six SRAMs, 9.8 mW the clock network and
+annotated), of which 13.0 mW are the six SRAMs, 8.5 mW the clock network and
 0.9 mW leakage. The SRAM share
 matches the gated estimate in the specification's power section, most of which
 is the 2 mW per SRAM that the specification adds. It rests on the SRAMs'
 typical-only view, so the total is an estimate. The leakage in the Liberty
-models is 1.81 mW at SS and 0.85 mW at FF, the SRAMs' share again from the
+models is 1.82 mW at SS and 0.85 mW at FF, the SRAMs' share again from the
 typical view.
 
 Keep-outs

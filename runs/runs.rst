@@ -4,9 +4,9 @@ Runs
 One row per run that reached a stage. Slack is at the SS corner in ps, area in
 um2 (cells without macros, at synthesis where the run gives no other figure),
 overflow in global-route edges, DRC the router's count after detailed routing.
-For r04, r06 to r11, r13 to r15, r17, r19 and r21 the slack and area are sign-off's (extracted
+For r04, r06 to r11, r13 to r15, r17, r19, r21 and r22 the slack and area are sign-off's (extracted
 parasitics; hold is the worst of the SS, TT and FF corners, at SS for r04 and at
-FF for r06 to r11, r13 to r15, r17, r19 and r21; r12's, r18's and r20's are the global-route stage's estimates, and r18's area is at placement). r01 ran at four streams,
+FF for r06 to r11, r13 to r15, r17, r19, r21 and r22; r12's, r18's and r20's are the global-route stage's estimates, and r18's area is at placement). r01 ran at four streams,
 every later run at three.
 
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================
@@ -33,4 +33,5 @@ r18    5c43394                     global route     +1.2    0         +7.8    0 
 r19    8efcbba                     ECO, sign-off    +21.2   0         +4.4    0         0      15,432    r19_release_2_0.rst
 r20    af9702b, r18's placement    global route     +9.4    0         +14.7   0         \-     \-        r20_clock_tree_trials.rst
 r21    af9702b                     ECO, sign-off    +51.0   0         +11.1   0         0      15,145    r21_release_2_1.rst
+r22    5116cf1 (RTL 5a84e4e)       ECO, sign-off    +3.6    0         +10.2   0         0      15,254    r22_release_2_2.rst
 =====  ==========================  ===============  ======  ========  ======  ========  =====  ========  =============================
